@@ -1,0 +1,382 @@
+Baboon-GMAP interface
+=====================
+
+This document gives everything that is seen at the ports of Baboon-GMAP: the pixel stream, the
+configuration packets, the settings registers and the status outputs, and what happens wherever two
+requests can meet on one resource. It is written so that you can verify the block from it alone. The
+arithmetic of the data path is in the Baboon-GMAP specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Edge
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - west
+     - clock, 90 MHz in operation, 25 MHz in scan shift
+   * - ``rst_n``
+     - in
+     - 1
+     - west
+     - reset, active low
+   * - ``test_mode``
+     - in
+     - 1
+     - west
+     - 0 in operation, 1 in scan test
+   * - ``scan_en``
+     - in
+     - 1
+     - west
+     - scan shift enable, 0 in operation
+   * - ``scan_in``
+     - in
+     - 8
+     - west
+     - scan chain inputs
+   * - ``in_valid``
+     - in
+     - 1
+     - west
+     - ``in_data`` holds a word
+   * - ``in_data``
+     - in
+     - 40
+     - west
+     - pixel or packet word
+   * - ``out_valid``
+     - out
+     - 1
+     - east
+     - ``out_data`` holds a word
+   * - ``out_data``
+     - out
+     - 40
+     - east
+     - pixel word
+   * - ``out_status_dropped``
+     - out
+     - 8
+     - east
+     - packets dropped and commits refused since reset, saturating at 255
+   * - ``out_status_applied``
+     - out
+     - 8
+     - east
+     - packets applied since reset, modulo 256
+   * - ``out_status_error``
+     - out
+     - 3
+     - east
+     - reason of the last drop or refusal
+   * - ``out_status_ready``
+     - out
+     - 1
+     - east
+     - active words carry processed samples
+   * - ``scan_out``
+     - out
+     - 8
+     - east
+     - scan chain outputs
+
+Every output is driven from a register. Inputs are sampled on the rising edge of ``clk``.
+
+Word layout
+-----------
+
+``in_data`` and ``out_data`` have the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Pixel word
+     - Packet word
+   * - 39
+     - packet flag, 0
+     - packet flag, 1
+   * - 38
+     - blanking flag
+     - blanking flag, ignored
+   * - 37
+     - line flag, set on the first word of a line
+     - line flag, ignored
+   * - 36
+     - frame flag, set on the first word of a frame
+     - frame flag, ignored
+   * - 35:24
+     - R' code
+     - bits 35:32 ignored, 31:24 packet data
+   * - 23:12
+     - G' code
+     - packet data
+   * - 11:0
+     - B' code
+     - packet data
+
+A frame begins with its vertical blanking interval, so the frame flag marks the first word of vertical
+blanking. The block is *in vertical blanking* from a valid word that carries the frame flag until the
+next active word. A word is *active* when ``in_valid`` is 1 and the blanking and packet flags are both 0.
+
+Pixel stream
+------------
+
+Every word sampled with ``in_valid`` at 1 leaves on ``out_data`` 43 cycles later with ``out_valid`` at
+1, its four flags unchanged. A cycle with ``in_valid`` at 0 leaves as a cycle with ``out_valid`` at 0.
+There is no back-pressure, and the block accepts a word on every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word sampled
+     - ``out_valid``
+     - ``out_data[39:36]``
+     - ``out_data[35:0]``
+   * - active, ready
+     - 1
+     - flags
+     - processed R'G'B'
+   * - active, not ready
+     - 1
+     - flags
+     - blanking code
+   * - blanking or packet word
+     - 1
+     - flags
+     - blanking code
+   * - ``in_valid`` at 0
+     - 0
+     - 0
+     - blanking code
+
+The block is *ready* when output is enabled (CONTROL bit 0) and the tables are committed (see Table
+loads). ``out_status_ready`` shows the same condition.
+
+After reset, and until the first word sampled after reset reaches the outputs, ``out_valid`` is 0 and
+``out_data`` is zero.
+
+Packets
+-------
+
+Settings and tables arrive as packets, marked by the packet flag. A packet is a header word, one to
+sixteen payload words and a CRC word, each a 32-bit word in ``in_data[31:0]`` of a valid word with the
+packet flag set. Cycles with ``in_valid`` at 0 may fall between the words of a packet.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Values
+   * - 31:28
+     - kind
+     - 1 settings, 2 table, 3 commit
+   * - 27:25
+     - target
+     - table kind: 0 LIN, 1 PQE, 2 PQD, 3 OUT, 4 BND
+   * - 24:16
+     - address
+     - first register or table address
+   * - 15:11
+     - count
+     - number of payload words, 1 to 16
+   * - 10:0
+     - reserved
+     - ignored
+
+A header is bad, and its packet dropped, when the kind is not 1, 2 or 3, the count is 0, a table packet
+names a target above 4 or runs past the end of its table (256 words, 512 for BND), a settings packet
+runs past register 31, or a commit packet has a count other than 5.
+
+The CRC word is the CRC-32 of the header and payload words (polynomial 0x04C11DB7, reflected, initial
+value 0xFFFFFFFF, final exclusive OR with 0xFFFFFFFF, as used by Ethernet). Each word enters as four
+bytes, bits 7:0 first. The result is the value of ``zlib.crc32`` over those bytes.
+
+A packet that passes its CRC is *accepted* and its payload words wait in a 16-word buffer. The payload
+takes effect, in order, once no active word is in flight. No active word is in flight when at least 43
+cycles have passed since the last active word was sampled. Applying a packet takes one cycle per payload
+word. A settings packet writes one register a cycle, a table packet one table word a cycle, and a
+commit packet is judged in one cycle.
+
+A packet is dropped, ``out_status_dropped`` counts it and ``out_status_error`` takes its reason, in
+these cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reason
+     - Code
+     - Case
+   * - CRC
+     - 1
+     - the CRC word does not match
+   * - truncated
+     - 2
+     - a valid word without the packet flag arrives before the CRC word
+   * - outside vertical blanking
+     - 3
+     - the header arrives while the block is not in vertical blanking
+   * - busy
+     - 4
+     - the header arrives while the buffer still holds words not yet applied
+   * - bad header
+     - 5
+     - the header is bad as defined above
+   * - cut short
+     - 6
+     - an active word arrives while the packet waits or is being applied
+   * - commit refused
+     - 7
+     - a commit packet does not match the loads since the last commit
+
+A packet that is still waiting when an active word arrives is dropped as cut short, and none of its
+words take effect. A packet that is being applied when an active word arrives stops at that word. The
+words already written stay written and the rest are lost. The packet is counted as cut short, and the
+commit rule below keeps a partly written table out of use. The header of a busy packet is not judged
+further, and the words that follow it up to the next header are ignored.
+
+The earliest time at which a table packet is fully applied is given in Packet timing, with the least gap
+between the last word of a packet and the next active word.
+
+Settings
+--------
+
+Each setting is a single register, loaded from the buffer when its packet is applied. Registers that a
+packet does not name keep their values. A setting therefore never changes while an active word is in
+flight, and every word of a frame sees the same settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Name
+     - Default
+     - Description
+   * - 0
+     - 0
+     - output_enable
+     - 0
+     - 0 sends every active word out with the blanking code
+   * - 0
+     - 1
+     - compress_enable
+     - 0
+     - 1 applies the soft-knee compressor, 0 passes Ct and Cp unchanged
+   * - 0
+     - 2
+     - round
+     - 0
+     - reserved for round-to-nearest, ignored by this revision
+   * - 1
+     - 11:0
+     - blank_r
+     - 0
+     - R' blanking code
+   * - 1
+     - 27:16
+     - blank_g
+     - 0
+     - G' blanking code
+   * - 2
+     - 11:0
+     - blank_b
+     - 0
+     - B' blanking code
+   * - 4 to 8
+     - 15:0, 31:16
+     - matrix
+     - identity
+     - target matrix coefficients m00, m01 (4), m02, m10 (5), m11, m12 (6), m20, m21 (7), m22 (8, bits 15:0)
+   * - 16 to 31
+     - 15:0, 31:16
+     - gain
+     - 0x8000
+     - knee gain curve, G[2j] in bits 15:0 and G[2j+1] in bits 31:16 of register 16 + j
+
+Matrix coefficients are signed with 12 fraction bits (0x1000 is 1.0). Gain entries are unsigned with
+15 fraction bits (0x8000 is 1.0). Bits and registers not listed are ignored when written. Registers 3
+and 9 to 15 do not exist, and a packet may name them.
+
+Table loads
+-----------
+
+A table packet writes its payload words to consecutive addresses of its table, from the header's
+address. Curve table addresses are segment numbers 0 to 255. BND addresses are node numbers 16h + k for
+hue h (0 to 31) and intensity node k (0 to 15).
+
+The first table word applied after a commit takes the block out of the ready state, and every active
+word then leaves with the blanking code until a commit succeeds. A commit packet has five payload words.
+Word j holds in bits 10:0 the number of table words that should have been written into table j (0 LIN,
+1 PQE, 2 PQD, 3 OUT, 4 BND) since the last successful commit. The commit succeeds when all five numbers
+equal the block's own counts of applied words. Since reset, a table that has not yet been covered by a
+successful commit must also be written in full (256 words, 512 for BND) before a commit can succeed.
+A successful commit clears the counts and makes the block ready, subject to output_enable. A refused
+commit is counted as a drop with code 7 and leaves the counts and the ready state as they are.
+
+A table that is being loaded is therefore never used for active words, and a dropped or cut-short table
+packet keeps the block out of the ready state until the table is sent again and committed.
+
+Status
+------
+
+``out_status_dropped`` counts every dropped packet and refused commit since reset and holds at 255.
+``out_status_applied`` counts packets applied in full, including successful commits, and wraps.
+``out_status_error`` holds the code of the last drop or refusal and is 0 after reset.
+``out_status_ready`` is 1 while output_enable is 1 and the tables are committed. The status outputs
+change only on rising edges of ``clk`` and are zero during reset.
+
+Reset
+-----
+
+``rst_n`` is the only reset. While it is low, and for two rising edges after it rises, the block is in
+reset: no word is accepted, the delay lines and status are cleared, the settings return to their
+defaults, the packet buffer is emptied, and the tables become undefined because a load may have been cut
+short. The first word accepted is the one sampled at the third rising edge after ``rst_n`` rises. Words
+in flight when reset is asserted are lost, and ``out_valid`` stays 0 until the first accepted word
+reaches the outputs 43 cycles later. A packet cut by reset is lost without being counted.
+
+After reset the block is not ready. You must load all five tables in full, commit, and set output_enable
+before active words carry processed samples.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - table write against a read of an active word on port 0 of a pair
+     - the read is served, the write is cancelled, and the packet is counted as cut short
+   * - packet against active video
+     - a packet whose header arrives outside vertical blanking is dropped (code 3). An active word that
+       arrives while a packet waits or is applied cuts it short (code 6)
+   * - two packets in a row
+     - a header that arrives while the buffer holds unapplied words is dropped (code 4), and the first
+       packet is applied as usual
+   * - packet ending close to active video
+     - the packet takes effect in full only if the gap in Packet timing is kept, otherwise it is cut short
+   * - settings change between frames
+     - applied once no active word is in flight, so the next frame uses the new settings throughout
+   * - reset in mid-traffic or in a table load
+     - words in flight are lost, status and settings are cleared, tables are undefined until reloaded
+   * - first cycle after reset ends
+     - the word sampled at the third rising edge after ``rst_n`` rises is accepted like any other
+   * - table write against a read of a word that is not active
+     - the write is served, because such words never read a table
+
+Packet timing
+-------------
+
+(to be completed with the least gap between a packet's last word and active video, and the minimum
+spacing of packets)

@@ -1,0 +1,16 @@
+// Clock gate
+module gmap_icg (
+  input  wire clk,
+  input  wire enable,
+  input  wire test_enable,
+  output wire gated_clk
+);
+
+  sky130_fd_sc_hd__sdlclkp_4 gate (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
