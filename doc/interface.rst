@@ -241,8 +241,14 @@ these cases:
 A packet that is still waiting when an active word arrives is dropped as cut short, and none of its
 words take effect. A packet that is being applied when an active word arrives stops at that word. The
 words already written stay written and the rest are lost. The packet is counted as cut short, and the
-commit rule below keeps a partly written table out of use. The header of a busy packet is not judged
-further, and the words that follow it up to the next header are ignored.
+commit rule below keeps a partly written table out of use.
+
+A header is judged in the order of codes 3, 4 and 5, so the header of a busy packet is not judged
+further. After a header that is dropped with code 3, 4 or 5, the block ignores as many packet words
+as its count field gives plus one for the CRC word, and takes the next packet word as a header. A
+valid word without the packet flag ends this early. When a drop found in the incoming words and a drop
+of the packet being applied fall on the same edge, ``out_status_dropped`` counts both and
+``out_status_error`` takes the code of the incoming packet.
 
 The earliest time at which a table packet is fully applied is given in Packet timing, with the least gap
 between the last word of a packet and the next active word.
@@ -314,17 +320,25 @@ A table packet writes its payload words to consecutive addresses of its table, f
 address. Curve table addresses are segment numbers 0 to 255. BND addresses are node numbers 16h + k for
 hue h (0 to 31) and intensity node k (0 to 15).
 
-The first table word applied after a commit takes the block out of the ready state, and every active
-word then leaves with the blanking code until a commit succeeds. A commit packet has five payload words.
-Word j holds in bits 10:0 the number of table words that should have been written into table j (0 LIN,
-1 PQE, 2 PQD, 3 OUT, 4 BND) since the last successful commit. The commit succeeds when all five numbers
-equal the block's own counts of applied words. Since reset, a table that has not yet been covered by a
-successful commit must also be written in full (256 words, 512 for BND) before a commit can succeed.
-A successful commit clears the counts and makes the block ready, subject to output_enable. A refused
-commit is counted as a drop with code 7 and leaves the counts and the ready state as they are.
+The first table word issued after a commit takes the block out of the ready state, even if its write
+is then cancelled, and every active word then leaves with the blanking code until a commit succeeds.
+
+The block counts, for each table, the payload words of table packets applied in full since the last
+commit. A packet that is dropped or cut short adds nothing, although the words that it had already
+written stay written. A commit packet has five payload words. Word j holds in bits 10:0 the number of
+table words that you sent to table j (0 LIN, 1 PQE, 2 PQD, 3 OUT, 4 BND) since the last commit. The
+commit succeeds when all five numbers equal the block's counts and, for a table that no successful
+commit has covered since reset, the count is at least the table's size (256 words, 512 for BND). The
+block counts words and does not track addresses, so you must send such a table in full. The counts hold
+at 2047.
+
+Every commit clears the counts, whether it succeeds or is refused. A successful commit makes the block
+ready, subject to output_enable. A refused commit is counted as a drop with code 7 and leaves the block
+out of the ready state. After a refused commit, or after any table packet was dropped, you send the
+whole load again and commit it.
 
 A table that is being loaded is therefore never used for active words, and a dropped or cut-short table
-packet keeps the block out of the ready state until the table is sent again and committed.
+packet keeps the block out of the ready state until the load is sent again and committed.
 
 Status
 ------
@@ -365,7 +379,7 @@ Where requests meet
      - a header that arrives while the buffer holds unapplied words is dropped (code 4), and the first
        packet is applied as usual
    * - packet ending close to active video
-     - the packet takes effect in full only if the gap in Packet timing is kept, otherwise it is cut short
+     - the packet takes effect in full if the gap in Packet timing is kept, and can be cut short otherwise
    * - settings change between frames
      - applied once no active word is in flight, so the next frame uses the new settings throughout
    * - reset in mid-traffic or in a table load
@@ -378,5 +392,80 @@ Where requests meet
 Packet timing
 -------------
 
-(to be completed with the least gap between a packet's last word and active video, and the minimum
-spacing of packets)
+The packet unit judges each word at the edge after it is sampled and drives the load bus from a
+register. Count edges from the edge c at which the CRC word of a packet with N payload words is
+sampled (a commit counts as N = 1), and assume that no active word is in flight. Payload word j,
+counted from 0, then takes these steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - c + 1
+     - the CRC word is checked and the packet is accepted
+   * - c + 2 + j
+     - word j is issued on the load bus, or the commit is judged
+   * - c + 3 + j
+     - a settings word is written into its register, and a table word into the load register beside its pair
+   * - c + 4 + j
+     - a table word is written into the macros of its pair
+   * - c + 5 + j
+     - the packet unit learns whether the write was cancelled, and counts a written word for the commit rule
+   * - c + N + 4
+     - the packet is counted as applied, or the commit as refused
+
+The status outputs show a change one edge after the packet unit records it. A drop found in the
+incoming words is recorded at the edge after the word that shows it is sampled. When active words are
+still in flight at c + 2, issue starts at edge a + 43 instead, where a is the edge at which the last
+active word was sampled, and every later step moves by the same amount.
+
+Least gap to active video
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The LIN pair is the nearest to the input. Its macros register the address of an active word sampled
+at edge n at edge n + 1, and every other pair reads many cycles later. The last payload word is issued
+at c + N + 1 and reaches the LIN macros at c + N + 3, so an active word sampled at c + N + 2 or earlier
+meets a LIN write. A packet takes effect in full when the next active word is sampled no earlier than
+the edge below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packet
+     - Earliest edge of the next active word
+   * - LIN table, N words
+     - c + N + 3
+   * - PQE, PQD, OUT or BND table, N words
+     - c + N + 1
+   * - settings, N registers
+     - c + N + 1
+   * - commit
+     - c + 2
+
+For example, a 16-word LIN packet needs at least 18 words or idle cycles between its CRC word and the
+first active word of the next frame.
+
+Packet spacing
+~~~~~~~~~~~~~~
+
+The buffer is free once the last payload word is issued. The header of the next packet must therefore
+be sampled no earlier than c + N + 1, so at least N words or idle cycles separate a CRC word from the
+next header. A packet that waits for active words to leave holds the buffer until a + 43 + N - 1.
+Every header that arrives earlier is dropped as busy (code 4). Two packets sent at the start of
+vertical blanking therefore lose the second one. To avoid this, send the first packet at least 43
+cycles after the last active word, or space the packets from a + 43.
+
+Writes cut short
+~~~~~~~~~~~~~~~~
+
+An active word sampled at edge n stops the packet at edge n + 1. Words issued up to edge n are still
+written, and the rest are lost. A settings register that was written keeps its new value, and every
+word of the frame that cut the packet short sees it. A LIN write that reaches the macros at the same
+edge as the read of an active word is cancelled, which can happen to the words issued at n - 1 and n.
+The word is then neither written nor counted for the commit rule, and the packet is counted as cut
+short. A cancel can cut short a packet whose words were all issued, when active video starts less than
+two cycles after its last LIN write is issued. A packet is counted as cut short once, at the first edge
+at which the active word or a cancel is seen, so the next commit must give the count of words that were
+really written. Because its first word took the block out of
+the ready state, a table packet that is cut short leaves the block not ready until a commit succeeds.

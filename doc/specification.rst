@@ -148,32 +148,843 @@ every output.
 Curve stages
 ~~~~~~~~~~~~
 
-(to be completed with the exact evaluator arithmetic, word layouts and segment selection)
+Each curve stage (gmap_curve) evaluates a piecewise quadratic per channel. The upper part of a sample
+selects one of 256 segments, which is the table address, and the rest is the fraction t of T bits. The
+segment word holds c0, c1 and c2, and the stage returns c0 + c1·t + c2·t² with the shifts, rounding
+and clamp below. The parameter KIND selects the stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - KIND
+     - Stage
+     - Input
+     - Segment index
+     - t
+     - T at S = 14
+     - Output
+   * - 0
+     - LIN
+     - 12-bit code ``c``
+     - ``c[11:4]``
+     - ``c[3:0]``
+     - 4
+     - curve float {e, m[S-1:0]}
+   * - 1
+     - PQE
+     - matrix float {e, m[S+1:0]}
+     - normalized, see below
+     - normalized, see below
+     - S - 2 = 12
+     - coded, S bits
+   * - 2
+     - PQD
+     - coded ``q``, S bits
+     - ``q[S-1:S-8]``
+     - ``q[S-9:0]``
+     - S - 8 = 6
+     - curve float {e, m[S-1:0]}
+   * - 3
+     - OUT
+     - matrix float {e, m[S+1:0]}
+     - normalized, see below
+     - normalized, see below
+     - S - 2 = 12
+     - coded, S bits
+
+Segment selection for PQE and OUT
+'''''''''''''''''''''''''''''''''
+
+The matrix float is normalized on the address path. Let z be the number of leading zeros of m in its
+S + 2 bits. The sample is treated as follows:
+
+* If m is 0, or z is greater than e, the shift is e and the segment exponent x is 0.
+* Otherwise the shift is z and x = e - z + 1, which lies between 1 and 32.
+* n is (m << shift) taken modulo 2^(S+1), so the leading one of a normalized sample is dropped.
+* The segment index is {x[4:0], n[S:S-2]} and t is n[S-3:0], so T = S - 2.
+* If x is 32 the index is 255 and t is all ones.
+
+Segment exponent x from 1 to 31 covers the values 2^(x-31) to 2^(x-30), in eight segments of equal
+width. Exponent 0 covers 0 to 2^-30 linearly with the same segment width, so small values keep their
+resolution instead of being flushed. Zero therefore reads segment 0 at t = 0 and returns c0 of that
+segment. The table spans values below 2, and a value of 2 or more (x = 32) is clamped to the last point of
+segment 255. Values between 1 and 2 fall in the eight segments of exponent 31, whose words give the
+clipped output of the transfer function.
+
+Word layout
+'''''''''''
+
+LIN and PQD return linear light, so their words carry the segment exponent e, which becomes the exponent of
+the output. PQE and OUT return coded values and spend the whole word on coefficients. c0 is unsigned and
+c2 is two's complement. c1 is two's complement in LIN and PQD and unsigned in PQE and OUT, whose
+transfer functions rise across every segment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stages
+     - Field
+     - Bits at S = 14
+     - Width for S = 12 to 15
+   * - LIN, PQD
+     - e
+     - 31:27
+     - 5
+   * - LIN, PQD
+     - c0
+     - 26:13
+     - S
+   * - LIN, PQD
+     - c1
+     - 12:4
+     - 23 - S
+   * - LIN, PQD
+     - c2
+     - 3:0
+     - 4
+   * - PQE, OUT
+     - c0
+     - 31:17
+     - S + 1
+   * - PQE, OUT
+     - c1
+     - 16:6
+     - 25 - S
+   * - PQE, OUT
+     - c2
+     - 5:0
+     - 6
+
+The fields are packed from bit 31 downwards in the order of the table, so c2 always starts at bit 0.
+
+Evaluation
+''''''''''
+
+The square uses the upper bits of t only. With u = t >> d and q = (u·u) >> r, the stage forms the
+exact sum
+
+A = (c0 << (F - f0)) + ((c1·t) << (F - g1)) + ((c2·q) << (F - g2)) + 2^(F-1)
+
+and returns y = A >> F (floor), clamped to 0 and 2^S - 1. The added 2^(F-1) rounds half up. A never
+overflows its width of F + S + 2 bits (two's complement), whatever the word. LIN and PQD return
+{e, y} with e from the word, and PQE and OUT return y.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - LIN
+     - PQD
+     - PQE, OUT
+     - Rule for S = 12 to 15
+   * - d
+     - 0
+     - 0
+     - 3
+     - 0 for LIN and PQD, 3 for PQE and OUT
+   * - r
+     - 0
+     - 0
+     - 6
+     - 0 for LIN and PQD, T - 6 for PQE and OUT
+   * - f0
+     - 0
+     - 0
+     - 1
+     - 0 for LIN and PQD, 1 for PQE and OUT
+   * - g1
+     - 2
+     - 4
+     - 13
+     - T + 26 - 2S for LIN and PQD, T + 29 - 2S for PQE and OUT
+   * - g2
+     - 3
+     - 7
+     - 12
+     - 2T + 9 - S for LIN and PQD, T + 14 - S for PQE and OUT
+   * - F
+     - 3
+     - 7
+     - 13
+     - the largest of f0, g1 and g2
+   * - width of A
+     - 19
+     - 23
+     - 29
+     - F + S + 2
+
+Over a whole segment the steps work out as follows. In LIN and PQD, c1 moves the output in steps of
+2^(2S-26) LSB (4 at S = 14) up to ±2^(S-4), and c2 in steps of 2^(S-9) LSB (32) up to ±2^(S-6). In PQE
+and OUT, c0 has a step of half an LSB, c1 a step of 2^(2S-29) LSB (0.5) up to 2^(S-4), and c2 a step of
+2^(S-14) LSB (1) up to ±2^(S-9). The top segments of PQ change by about 3.6% of full scale, which c1
+covers at the highest exponent. A segment near black changes by far more relative to its own value and
+bends as strongly as it rises, so the table raises that segment's exponent until c1 and c2 fit. This
+costs resolution only where a code step is already many output LSBs wide.
+
+Fitting a table
+'''''''''''''''
+
+``model.curve.fit_table`` fits the 256 words to a transfer function. Each segment gets a minimax
+quadratic, whose quantized neighbours are then searched for the least worst error through the exact
+evaluator. For LIN and PQD the error is weighed by the output step of one input LSB, so it counts in
+input codes, and every exponent from the least that holds the segment up to 14 above it is tried. For
+PQE and OUT the error counts in output LSBs. Points whose value lies above the output range are fitted
+only through the clamp.
+
+The worst errors below come from a run of model/curve.py at S = 14 over every input of each stage,
+with the PQ (Recommendation ITU-R BT.2100, Table 4), HLG (Recommendation ITU-R BT.2100, Table 5, with
+the per-channel OOTF at 1,000 cd/m²) and BT.1886 (gamma 2.4, zero black) functions of model/colour.py.
+For LIN and PQD the error is the distance, in 12-bit codes, between the input and the inverse
+function of the output. For PQE and OUT it is the output error in LSBs, where 4 LSBs make one 12-bit code.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Function
+     - Segment 0
+     - Segments 1 to 255
+   * - LIN
+     - PQ
+     - 0.21 codes
+     - 0.09 codes
+   * - LIN
+     - HLG
+     - 1.0 codes
+     - 0.12 codes
+   * - LIN
+     - BT.1886
+     - 2.0 codes
+     - 0.24 codes
+   * - PQD
+     - PQ
+     - 0.39 codes
+     - 0.10 codes
+   * - PQE
+     - PQ inverse
+     - 1.0 LSB
+     - 1.0 LSB
+   * - OUT
+     - PQ inverse
+     - 1.0 LSB
+     - 1.0 LSB
+   * - OUT
+     - HLG inverse
+     - 1.0 LSB
+     - 1.0 LSB
+   * - OUT
+     - BT.1886 inverse
+     - 1.1 LSB
+     - 1.1 LSB
+
+Note that segment 0 of HLG and BT.1886 follows a power law of exponent 2.4 from zero, which no quadratic
+matches at the first two codes. Codes 0 to 2 of those inputs therefore return within two codes. A grey
+ramp of PQ codes 0 to 1,000 through LIN, PQE, PQD and OUT alone (the matrices left out, since a grey is
+their fixed point) returned monotonic and within one code after truncation to 12 bits in the same run.
+The full chain is measured by the testbench.
+
+Pipeline
+''''''''
+
+The evaluation follows the fused multiply-add step of "An Efficient Multiple Precision Floating-Point
+Multiply-Add Fused Unit" (section 4.1): both products and c0 are reduced in one carry-save tree, and a
+single carry-propagate add follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Registered
+   * - 1
+     - segment index into the macros with the read enables, computed from the unit inputs in the same
+       cycle, and t
+   * - 2
+     - read word, captured with no logic in front, and q
+   * - 3
+     - sum and carry of the reduction of c0, c1·t, c2·q and the rounding constant
+   * - 4
+     - carry-propagate add, shift and clamp, into the output register
+
+R reads port 0 of copy a, G port 0 of copy b, and B port 1 of copy a. Only active words read. The
+capture register of B stands at the far edge of copy a, and its word crosses to the evaluator in the
+third cycle, which is why the capture registers hold no logic. Each stage's data registers are clocked
+through their own gmap_icg, enabled by the active flag of the word that enters the stage.
+
+The load bus is registered once beside the pair, and the registered write goes to port 0 of both copies
+in the next cycle. If an active word reads port 0 in that cycle, the read is served, the write is dropped
+and ``load_cancel`` is high for one cycle, one cycle after the dropped write.
 
 Constant matrices
 ~~~~~~~~~~~~~~~~~
 
-(to be completed)
+gmap_matrix_const is instantiated three times, once for each matrix, and takes two cycles in every
+instance. Each row is a sum of shifted copies of the inputs, one for each canonical signed digit of its
+coefficients, reduced in a carry-save tree and resolved by one carry-propagate adder. The sums are exact.
+The only rounding is the final shift, which truncates, and the clamp to the output format.
+
+.. list-table::
+   :header-rows: 1
+
+   * - KIND
+     - Matrix
+     - Inputs
+     - Outputs
+     - Cycle 1
+     - Cycle 2
+   * - 0
+     - RGB to LMS
+     - three curve floats (S + 5 bits)
+     - three matrix floats (S + 7 bits), one exponent
+     - alignment
+     - tree, adder, shift
+   * - 1
+     - LMS' to ICtCp
+     - coded L', M', S'
+     - I (S bits unsigned), Ct and Cp (S bits signed)
+     - I, trees for Ct and Cp
+     - adders, shift, clamp
+   * - 2
+     - ICtCp to LMS'
+     - I, Ct, Cp
+     - coded L', M', S'
+     - trees for two shared products
+     - adders, shift, clamp
+
+RGB to LMS uses the matrix of Recommendation ITU-R BT.2100, Table 6, which is given there in units of
+1/4096:
+
+.. code-block:: text
+
+   L = (1688 R + 2146 G +  262 B) / 4096
+   M = ( 683 R + 2951 G +  462 B) / 4096
+   S = (  99 R +  309 G + 3688 B) / 4096
+
+The inputs are first aligned to a common exponent E, the largest of the three input exponents and 2.
+Input j with exponent e and significand m becomes a = m >> (E - e), which is 0 when the distance is S or
+more. Each output significand is the row sum of the aligned inputs shifted right by 10, and all three
+outputs carry the exponent E - 2:
+
+.. code-block:: text
+
+   m_L = floor((1688 a_R + 2146 a_G + 262 a_B) / 1024),   e = E - 2
+
+Because every row sums to 4096, the significand stays below 2^(S+2) and the exponent never has to be
+raised. The two extra significand bits keep two bits that would otherwise be lost on a channel that is
+much smaller than the others. Exponents 0 and 1 are aligned as if they were 2, which only affects values
+below 2^-29 of full scale.
+
+LMS' to ICtCp uses the matrix of Recommendation ITU-R BT.2100, Table 6, for ICtCp in units of 1/4096.
+The rows of Ct and Cp sum to zero, so a grey input gives Ct = Cp = 0 exactly.
+
+.. code-block:: text
+
+   I  = floor((L' + M') / 2)
+   Ct = clamp(floor((6610 L' - 13613 M' + 7003 S') / 4096), -2^(S-1), 2^(S-1) - 1)
+   Cp = clamp(floor((17933 L' - 17390 M' - 543 S') / 4096), -2^(S-1), 2^(S-1) - 1)
+
+ICtCp to LMS' is the inverse of that matrix. Its I column is exactly 1, and its other coefficients are
+the exact inverse rounded to 16 fraction bits. With Ct and Cp limited to 0.5, the coefficient error
+changes a result by at most 2^-17, which is a quarter of an output LSB at S = 15, so the same
+coefficients serve every value of S.
+
+.. code-block:: text
+
+   P  = 564 Ct + 7276 Cp
+   L' = clamp(floor((65536 I + P) / 65536), 0, 2^S - 1)
+   M' = clamp(floor((65536 I - P) / 65536), 0, 2^S - 1)
+   S' = clamp(floor((65536 I + 36702 Ct - 21013 Cp) / 65536), 0, 2^S - 1)
+
+.. list-table:: ICtCp to LMS' coefficients
+   :header-rows: 1
+
+   * - Output
+     - I
+     - Ct
+     - Cp
+   * - L'
+     - 1
+     - 564 / 65536 (exact 0.0086090)
+     - 7276 / 65536 (exact 0.1110296)
+   * - M'
+     - 1
+     - -564 / 65536
+     - -7276 / 65536
+   * - S'
+     - 1
+     - 36702 / 65536 (exact 0.5600313)
+     - -21013 / 65536 (exact -0.3206272)
+
+The tree widths are S + 12 bits for RGB to LMS, S + 16 for LMS' to ICtCp and S + 18 for ICtCp to LMS'
+(26, 30 and 32 bits at S = 14). Every product and sum is exact within these widths for S from 12 to 15.
 
 CORDIC
 ~~~~~~
 
-(to be completed)
+gmap_cordic takes Ct and Cp and gives hue and chroma in seven cycles. Cycle 1 rotates the vector into
+the range of -45 to 45 degrees, and cycles 2 to 7 each run two vectoring iterations, twelve in all. The
+intensity index for the boundary lookup is formed in cycle 1 and travels beside the iterations.
+
+Cycle 1 picks the quadrant q from the signs and rotates the vector by 45 + 90q degrees, which is the
+iteration with index 0 taken without a decision. The result is scaled by 2^4 (four guard bits).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quadrant q
+     - Signs
+     - x0
+     - y0
+   * - 0
+     - Ct >= 0, Cp >= 0
+     - \|Ct\| + \|Cp\|
+     - \|Cp\| - \|Ct\|
+   * - 1
+     - Ct < 0, Cp >= 0
+     - \|Ct\| + \|Cp\|
+     - \|Ct\| - \|Cp\|
+   * - 2
+     - Ct < 0, Cp < 0
+     - \|Ct\| + \|Cp\|
+     - \|Cp\| - \|Ct\|
+   * - 3
+     - Ct >= 0, Cp < 0
+     - \|Ct\| + \|Cp\|
+     - \|Ct\| - \|Cp\|
+
+The angle z counts in units of 2^-18 of a full circle and starts at (2q + 1) x 2^15. Iterations
+i = 1 to 12 follow, where >> is an arithmetic shift that rounds towards minus infinity:
+
+.. code-block:: text
+
+   if y >= 0:  x, y, z = x + (y >> i), y - (x >> i), z + A[i]
+   else:       x, y, z = x - (y >> i), y + (x >> i), z - A[i]
+
+.. list-table:: Angle table A[i], atan(2^-i) x 2^18 / 2 pi rounded to nearest
+   :header-rows: 1
+
+   * - i
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+   * - A[i]
+     - 19344
+     - 10221
+     - 5188
+     - 2604
+     - 1303
+     - 652
+     - 326
+     - 163
+     - 81
+     - 41
+     - 20
+     - 10
+
+The outputs are truncated from the final values:
+
+.. code-block:: text
+
+   hue    = floor(z / 4) mod 2^16
+   chroma = floor(x / 16)
+   intensity_index = I - (I >> 4)
+
+x and y are S + 5 bits wide (19 at S = 14), x unsigned and y signed, and z is 18 bits modulo a full
+circle. The chroma includes the gain of iterations 0 to 12, K = 1.646760, so it reaches at most
+K x 2^(S-1) x sqrt(2) = 1.1645 x 2^S and fits its S + 1 bits without a clamp. The hue is 0 on the +Ct
+axis and increases towards +Cp. A vector just below the +Ct axis gives a hue near 2^16 or wraps to a
+small value, within the accuracy below.
+
+When Ct = Cp = 0, x and y stay 0, every iteration takes the y >= 0 branch, and the result is hue 18180
+(99.87 degrees) and chroma 0. The boundary lookup then reads a node at that hue, and the compressor
+leaves the zero vector unchanged.
+
+The intensity index places boundary intensity node k at k/15 of full scale. Its upper four bits are the
+node and the rest the fraction. For every I below 2^S - 1 the node is at most 14. At I = 2^S - 1 the
+index is exactly 15 x 2^(S-4), which is node 15 with fraction 0, so the boundary lookup must give the
+upper node a weight of zero there rather than read beyond node 15.
+
+The figures below come from a run of the unit test's accuracy script at S = 14 on 200,000 random pairs,
+measured against atan2 and K times the exact magnitude. Small vectors lose hue accuracy because y has
+only four guard bits below the input LSB.
+
+.. list-table:: CORDIC accuracy at S = 14, measured on the model
+   :header-rows: 1
+
+   * - Radius of (Ct, Cp)
+     - Largest hue error
+     - RMS hue error
+   * - 16 to 256 LSB
+     - 0.555 degrees
+     - 0.076 degrees
+   * - 256 to 2048 LSB
+     - 0.051 degrees
+     - 0.011 degrees
+   * - 2048 LSB and more
+     - 0.021 degrees
+     - 0.009 degrees
+
+The chroma error lies between -1.19 and +0.49 LSB, with a mean of -0.33 LSB, because every shift
+truncates. The same figures hold within 0.06 LSB and 0.003 degrees at S = 12 and S = 15.
 
 Boundary lookup
 ~~~~~~~~~~~~~~~
 
-(to be completed)
+The boundary table holds, for 32 hues by 16 intensities, the largest chroma that the target gamut
+allows. Each node is one 32-bit word with two unsigned fields.
+
+.. list-table:: Boundary node word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Format
+     - Value
+   * - 31:16
+     - limit
+     - Q0.16
+     - chroma limit in Ct and Cp units, without the CORDIC gain
+   * - 15:0
+     - reciprocal
+     - Q6.10
+     - 1 / (K x chroma limit), saturating at 0xFFFF
+
+K is the gain of the CORDIC, so the chroma from the CORDIC divided by K is the true chroma. The
+reciprocal carries K, which lets the compressor form the ratio of chroma to limit with one product, and
+the limit field stays in the units of Ct and Cp, which lets the compressor clamp with a shift. To fill
+the node for a chroma limit c (0 <= c < 1), you write limit = min(65535, round(c x 2^16)) and
+reciprocal = min(65535, round(1024 / (K x c))), with reciprocal = 65535 for c = 0. The reciprocal
+saturates for limits below about 0.0095.
+
+Node (h, k) stands at hue h/32 of the circle and intensity k/15 of full scale. The lookup takes the
+16-bit hue and the S-bit intensity index and forms these fields by truncation.
+
+.. list-table:: Lookup fields
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - S = 14
+   * - hue node j
+     - ``hue[15:11]``
+     - ``hue[15:11]``
+   * - hue fraction fh (6 bits)
+     - ``hue[10:5]``
+     - ``hue[10:5]``
+   * - intensity node i
+     - ``intensity_index[S-1:S-4]``
+     - ``intensity_index[13:10]``
+   * - intensity fraction fi (F = S - 4 bits)
+     - ``intensity_index[S-5:0]``
+     - ``intensity_index[9:0]``
+
+The four nodes that surround the sample are (j, i), (j1, i), (j, i1) and (j1, i1), where
+j1 = (j + 1) mod 32 and i1 = (i + 1) mod 16. Hue node 31 is therefore followed by node 0. The CORDIC
+unit gives intensity_index = I - (I >> 4), which never exceeds 15 x 2^(S-4). Node 15 is reached
+only at that value, where fi is 0, so node (h, 0) that is read in place of the missing node 16 has
+no weight.
+
+The even hue of j and j1 is read from the even macro and the odd hue from the odd macro. Port 0 of each
+macro reads intensity i and port 1 reads intensity i1. With j = 2m + p (p the parity of j), the word
+addresses are as follows.
+
+.. list-table:: Read addresses
+   :header-rows: 1
+
+   * - Macro
+     - Hue read
+     - Port 0 address
+     - Port 1 address
+   * - even
+     - 2 x ((m + p) mod 16)
+     - 16 x ((m + p) mod 16) + i
+     - 16 x ((m + p) mod 16) + i1
+   * - odd
+     - 2m + 1
+     - 16m + i
+     - 16m + i1
+
+Both fields are interpolated in the same way. With v(h, k) the field of node (h, k), the exact sum
+
+  sum = v(j, i)(2^F - fi)(64 - fh) + v(j, i1) fi (64 - fh) + v(j1, i)(2^F - fi) fh + v(j1, i1) fi fh
+
+is formed without rounding and truncated once, out = sum >> (F + 6). The sum has F + 22 bits, and the
+output is its bits F + 21 to F + 6 (bits 31:16 for S = 14). Because the weights sum to 2^(F + 6),
+the output never exceeds the largest of the four nodes and needs no clamp.
+
+The hue truncation and the output truncation are the only rounding steps in the unit. The round
+setting is reserved for round-to-nearest at exactly these two points, and this revision ignores it.
+
+.. list-table:: Boundary lookup pipeline
+   :header-rows: 1
+
+   * - Edge
+     - Registered
+   * - 1
+     - macro addresses and read enables of both ports of both macros, fh, fi and the parity of j
+   * - 2
+     - the four read words, with no logic between the macro outputs and the registers
+   * - 3
+     - per macro, the field interpolated across intensity, v(h, i)(2^F - fi) + v(h, i1) fi (F + 16 bits)
+   * - 4
+     - limit and reciprocal
+
+Both ports of both macros are read for active words only. A boundary word from the load bus is
+registered once beside the pair and is written in the next cycle through port 0 of the macro of its
+hue parity. Table address 16h + k goes to macro h mod 2 at word address 16 x (h >> 1) + k. If an
+active word is at the inputs of the unit in the cycle in which the registered write would enter the
+macro, the read is served, the write is dropped and ``load_cancel`` is 1 for the following cycle.
 
 Soft-knee compressor
 ~~~~~~~~~~~~~~~~~~~~
 
-(to be completed)
+The compressor scales Ct and Cp of a sample by a gain that depends on the ratio of its chroma to the
+boundary limit at its hue and intensity. The gain curve is a setting, so the knee and its softness are
+chosen by the table author. The curve has 32 entries G[0] to G[31], unsigned Q1.15, where G[j] is the
+gain at ratio j/8. A curve is usually 1.0 (0x8000) up to the knee and falls beyond it so that the ratio
+times the gain stays at most 1 for every ratio up to 4.
+
+The inputs are the chroma c (S + 1 bits, K included), Ct and Cp (S bits, signed), and the interpolated
+limit and reciprocal r of the boundary lookup. Every step below is exact until its stated truncation.
+
+.. list-table:: Compressor arithmetic
+   :header-rows: 1
+
+   * - Step
+     - General rule
+     - S = 14
+   * - product
+     - P = c x r, S + 17 bits
+     - 31 bits
+   * - ratio x, unsigned Q2.13
+     - x = 2^15 - 1 if P >= 2^(S+12), else P >> (S - 3)
+     - x = ``P[25:11]``, or 0x7FFF if ``P[30:26]`` is not 0
+   * - segment and fraction
+     - j = ``x[14:10]``, t = ``x[9:0]``
+     - same
+   * - end gains
+     - a = G[j], b = G[min(j + 1, 31)]
+     - same
+   * - gain g, unsigned Q1.15
+     - g = (a (1024 - t) + b t) >> 10
+     - same
+   * - scaled components
+     - Ct' = (Ct x g) >> 15, arithmetic, S + 1 bits
+     - 15 bits
+   * - bound
+     - B = limit >> (16 - S), S bits
+     - ``limit[15:2]``
+   * - output
+     - Ct' clamped to -min(B, 2^(S-1)) and min(B, 2^(S-1) - 1)
+     - -min(B, 8192) to min(B, 8191)
+
+Cp is treated exactly as Ct. The last segment uses G[31] at both ends, so the gain is constant from
+ratio 31/8 to 4. The shifts are floor operations, so a negative Ct' rounds towards minus infinity.
+The clamp to the bound is the only use of the limit. It holds Ct and Cp inside a box around the
+boundary even when the gain curve lets the chroma pass the limit.
+
+When compress_enable is 0, a and b are both 0x8000 and B is 2^S - 1. The gain is then exactly 1.0, the
+clamp reaches the full range of the format, and Ct and Cp leave unchanged with the same latency.
+
+.. list-table:: Compressor pipeline
+   :header-rows: 1
+
+   * - Edge
+     - Registered
+   * - 1
+     - bits S + 16 to S - 3 of P, B, Ct and Cp
+   * - 2
+     - a, t and the four blends 3a, 2a + b, a + 2b and 3b of each pair of bits of t
+   * - 3
+     - g, 3 x Ct and 3 x Cp
+   * - 4
+     - Ct' and Cp'
+   * - 5
+     - ``ct_out`` and ``cp_out``
 
 Programmable matrix
 ~~~~~~~~~~~~~~~~~~~
 
-(to be completed)
+gmap_matrix_prog takes the three curve floats from the PQ decoder to the target primaries with the nine
+coefficients of settings registers 4 to 8 (signed, 12 fraction bits, 0x1000 is 1.0). It takes three
+cycles: alignment, then nine multipliers summed in carry-save form, then the carry-propagate adders and
+the output format.
+
+The inputs are aligned exactly as for RGB to LMS, to E, the largest of the three exponents and 2, giving
+a_0, a_1 and a_2. Output c is formed from row c of the coefficients:
+
+.. code-block:: text
+
+   r_c = m_c0 a_0 + m_c1 a_1 + m_c2 a_2        (exact)
+   p_c = max(r_c, 0)
+   k   = least k >= 0 with p_c < 2^(S+12+k) for all three outputs     (0 to 5)
+   k'  = min(k, 33 - E)
+   e   = E - 2 + k'
+   m_c = min(floor(p_c / 2^(10+k')), 2^(S+2) - 1)
+
+All three outputs carry e. Negative sums become 0. The exponent is raised only as far as the largest of
+the three sums needs, so a unit matrix passes an input with exponent 2 or more through with e = E - 2
+and the significand scaled by 4. When the raise would take the exponent past 31, it stops at 31 and a
+significand that still does not fit is clamped to 2^(S+2) - 1, which is a value just below 4.
+
+Each coefficient is split into eight radix-4 Booth digits, so an output has 24 partial products. Each
+is stored with its sign bit inverted and an offset of 2^(S+1), and one constant row removes the 24
+offsets. The carry-save tree is S + 18 bits wide (32 at S = 14) and 25 rows deep. Its sum and carry
+words are registered at the end of cycle 2, and cycle 3 resolves them and finds k. The coefficients are
+read in cycle 2, so they must not change while a word is in the unit, which the settings rules already
+ensure.
+
+The figures below come from a run of the unit test's accuracy script at S = 14 on 50,000 input triples
+per matrix, with exponents up to 3 apart, measured against the exact product of the unaligned inputs
+in the LSB of each output. They apply to sums that are neither clamped nor saturated.
+
+.. list-table:: Matrix accuracy at S = 14, measured on the model
+   :header-rows: 1
+
+   * - Matrix
+     - Inputs
+     - Largest error
+     - Mean error
+   * - RGB to LMS
+     - equal exponents
+     - 1.00 LSB
+     - -0.50 LSB
+   * - RGB to LMS
+     - exponents up to 3 apart
+     - 4.41 LSB
+     - -1.20 LSB
+   * - LMS' to ICtCp
+     - any
+     - 1.00 LSB
+     - -0.34 LSB
+   * - ICtCp to LMS'
+     - any
+     - 1.07 LSB
+     - -0.50 LSB
+   * - LMS' to ICtCp and back
+     - any
+     - 2.00 LSB
+     - -0.79 LSB
+   * - programmable, coefficients -1.5 to 2.2
+     - equal exponents
+     - 1.00 LSB
+     - -0.49 LSB
+   * - programmable, coefficients -1.5 to 2.2
+     - exponents up to 3 apart
+     - 14.3 LSB
+     - -1.24 LSB
+
+The larger errors with unequal exponents come from the alignment, which drops the low bits of the
+smaller inputs. An output LSB is a quarter of the aligned input LSB, so a 4.4 LSB error is 1.1 LSB of
+the largest input. On the programmable matrix the dropped bits are multiplied by coefficients of up to
+2.2 in magnitude.
+
+Accuracy
+~~~~~~~~
+
+The curve tables hold the published transfer functions, fitted segment by segment. PQ uses the EOTF
+and its inverse of Recommendation ITU-R BT.2100, Table 4. BT.1886 output assumes a peak of 100 cd/m²
+and zero black (Recommendation ITU-R BT.1886, Annex 1), which makes the display light 100 V^2.4 cd/m². The
+target matrix takes LMS to linear RGB in the output primaries (Recommendation ITU-R BT.2020, Table 4,
+and Recommendation ITU-R BT.709, Part 2), with every row rounded to 12 fraction bits and adjusted so
+that it sums to exactly 1.0, which keeps greys grey.
+
+HLG is linearized per channel, and this is an approximation. The LIN table applies the inverse OETF of
+Recommendation ITU-R BT.2100, Table 5, followed by the OOTF at a nominal peak of 1,000 cd/m² (system
+gamma 1.2) with the luminance term replaced by the channel itself. Each channel then becomes
+1,000 E^1.2 cd/m². The HLG output table inverts the same per-channel form. Greys are exact, but a
+saturated colour comes out more saturated than the full OOTF would make it. Over 20,000 random HLG
+codes the per-channel form differs from the full OOTF by a median ΔE_ITP of 14.5 and at most 45.8
+(Recommendation ITU-R BT.2124). The figures below measure the block against the per-channel form.
+
+An output curve clips linear light above its peak (10,000 cd/m² for PQ, 1,000 cd/m² for HLG,
+100 cd/m² for BT.1886) to the top code, and the boundary table is computed at the same peak. Each
+boundary node holds the largest chroma along its hue, at intensity k/15, for which R, G and B in the
+target primaries all lie between 0 and the peak.
+
+The figures in the table were taken from runs of the reference model at S = 14, with compression off,
+against a floating-point evaluation of the same functions. The random colours are drawn uniformly in
+output code space and mapped back to input codes, so every one lies inside the target gamut. ΔE_ITP
+compares display light.
+
+.. list-table:: Model error against floating point
+   :header-rows: 1
+
+   * - Path
+     - Samples
+     - Worst error (12-bit codes)
+     - Mean error (codes)
+     - Worst ΔE_ITP
+     - 99th percentile ΔE_ITP
+   * - grey ramp, PQ codes 0 to 1,000, PQ BT.2020 in and out
+     - 1,001
+     - 1
+     - 0.004
+     -
+     -
+   * - PQ BT.2020 to PQ BT.2020
+     - 1,499
+     - 1,154
+     - 26.9
+     - 0.86
+     - 0.60
+   * - HLG BT.2020 to HLG BT.2020
+     - 1,498
+     - 378
+     - 5.6
+     - 0.66
+     - 0.47
+   * - PQ BT.2020 to BT.1886 BT.709
+     - 1,468
+     - 291
+     - 4.9
+     - 0.48
+     - 0.40
+   * - HLG BT.2020 to PQ BT.709
+     - 1,474
+     - 584
+     - 6.9
+     - 0.56
+     - 0.45
+   * - PQ BT.2020 to HLG BT.2020
+     - 1,500
+     - 355
+     - 4.6
+     - 0.65
+     - 0.45
+
+The grey ramp comes back monotonic and identical in R, G and B. Twelve of its 3,003 channel values are
+one code low and the rest are exact, so the ramp meets the bound of two codes set by finding DR-1 of the
+Baboon-GMAP design review.
+
+The large code errors of the colour paths all lie in the darkest channel of a bright, saturated colour,
+for example a red of about 10 cd/m² beside a green of about 9,000 cd/m². The PQ-coded LMS and the
+ICtCp samples carry S bits, and the step back to RGB subtracts components of similar size, so a channel
+far below the other two keeps only a few significant bits. You will not see this, because the worst
+ΔE_ITP of every mode stays below 1.
+
+The compressor was measured with the default curve (1.0 up to a ratio of 0.8, then a rational shoulder
+that approaches 1.0). From PQ BT.2020 to BT.1886 BT.709, 1,500 random colours that lie
+outside BT.709 at 100 cd/m², with a luminance between 0.1 and 50 cd/m², were compressed and converted to
+the target in floating point. Before compression the median colour lies 13.7% of the peak outside the
+gamut and the worst 817%. After it, the median lies inside, 94.7% lie within 1% of the gamut, and the
+worst lies 19.6% outside. The worst colours have more than four times the chroma of the limit (159 of
+the 1,500), where the ratio saturates at 4 and the box clamp lets the chroma reach 1.41 times the
+limit along the diagonals. The hue moves by at most 10.7°, through the box clamp alone. From HLG
+BT.2020 to PQ BT.709 every compressed colour lands inside the gamut and the hue moves by at most 0.06°.
+In the workload case (PQ BT.2020 in and out), 1,845 of the 9,600 active words lie above the knee and 712
+beyond the interpolated limit.
+
+These figures hold for the unit arithmetic and table fits above as they stand, and must be taken again
+after a change to either.
 
 Memories
 --------

@@ -49,3 +49,127 @@ word per line and per clock cycle, and may begin with ``//`` comment lines.
 Line k of NAME.stim is applied to the inputs before rising edge k, counting from 0. Line k of NAME.expect
 is the value of the outputs after rising edge k and before edge k + 1. A word on stimulus line k
 therefore appears on expected line k + 42, and the receiver samples it at edge k + 43.
+
+Testbench
+---------
+
+The testbench gmap_tb instantiates gmap as ``dut`` with its default parameters and drives it from one
+case per run. You start it through sign-off, which builds it with Verilator and runs it once for each
+run in design.json, or by hand from the repository root with ``+test=NAME`` and, optionally,
+``+period_ns=P``. The clock period defaults to 11.111 ns, and sign-off passes the period of ``clk`` from
+design.json. ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0 throughout. The table macros are
+simulated by the behavioural model in tb/, which registers its inputs on the rising edge, writes
+through port 0 with the byte mask at the falling edge, and drives read data after the falling edge.
+
+Line k of NAME.stim is driven at the falling edge before rising edge k. The outputs are sampled at the
+falling edge after rising edge k and compared with line k of NAME.expect wherever its bit 63 is set.
+After the last line the bench runs 48 more cycles with ``rst_n`` high and ``in_valid`` low, so that
+every word in flight can leave. Those cycles are judged by the bench's own checks only.
+
+Own checks
+~~~~~~~~~~
+
+Besides the expected file, the bench checks the rules of the interface document by itself, without the
+reference model. A cycle counts as in reset when ``rst_n`` was low at that rising edge or at one of the
+two before it. Nothing is judged until ``rst_n`` has been low at two rising edges, because the
+synchronizer may not see ``rst_n`` fall at power-up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - out_valid delayed
+     - ``out_valid`` sampled at edge n equals ``in_valid`` sampled at edge n - 43
+   * - flags unchanged
+     - ``out_data[39:36]`` equals the flags of that word, or 0 when it was not valid
+   * - output zero after reset
+     - ``out_valid`` and ``out_data`` are 0 from a reset edge until the first word accepted after it
+       reaches the outputs
+   * - status zero in reset
+     - every status output is 0 after an edge in reset
+   * - outputs known
+     - ``out_valid``, ``out_data`` and the status outputs hold no X or Z
+   * - scan_out low
+     - ``scan_out`` is 0
+   * - blanking code
+     - every word that is not active leaves with the same blanking code, which is 0 after reset
+   * - blanking code while not ready
+     - an active word leaves with the blanking code when ``out_status_ready`` has been 0 for its whole
+       flight
+   * - latency
+     - every valid word leaves, in order, 43 edges after the edge that sampled it
+
+The bench does not decode packets, so it does not know a blanking code that a settings packet sets.
+It learns the code from the first word that carries it and holds every later word to the same code.
+Settings can change only while no active word is in flight and a packet has arrived since the last
+active word. A word whose flight overlaps such a window is not judged on its blanking code, but its data
+is still compared with the expected file. The X and Z check has effect only in a four-state simulator,
+because Verilator has two states.
+
+Runs
+~~~~
+
+Every case starts with a reset, and all but flags load their tables and settings in the first vertical
+blanking interval. Unless the table says otherwise, the mode is PQ BT.2020 in and out with the
+compressor on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+   * - ``+test=workload``
+     - five 2,200-word lines of graded picture content (saturated patches outside BT.709, a specular
+       highlight, a dark band and noise) with valid-low gaps that keep the 74.25 MHz pixel rate,
+       which gives the figures and the activity for power
+   * - ``+test=loads``
+     - the OUT table and matrix of the PQ BT.709 mode loaded between frames and used by the next frame,
+       then a synthetic boundary table with a hard knee, probed node by node
+   * - ``+test=packets``
+     - CRC, truncated and bad-header drops, a header in horizontal blanking, back-to-back packets, a
+       packet right after a line that ends with valid-low gaps, table packets cut short by active
+       video, and a refused commit followed by the packet sent again
+   * - ``+test=modes_hlg``
+     - HLG BT.2020 in and out
+   * - ``+test=modes_sdr``
+     - PQ BT.2020 in, BT.1886 SDR BT.709 out
+   * - ``+test=modes_mix``
+     - HLG in with PQ BT.709 out, then PQ in with HLG BT.2020 out after a full reload between frames
+   * - ``+test=extremes``
+     - code corners, greys at both ends of the range, the top intensity, saturated primaries and colours
+       across the hue wrap from node 31 to node 0, in the SDR BT.709 mode and again in PQ BT.2020
+   * - ``+test=reset``
+     - reset in the middle of a line with processed words in flight, a word in the first cycle after
+       reset, reset in the middle of a table load, then a full reload
+   * - ``+test=ramp``
+     - grey ramp of PQ codes 0 to 1,000 with the compressor off
+   * - ``+test=flags``
+     - active words before the tables are loaded, flags through a table load, lines with valid-low gaps
+       that carry stale data, and a new blanking code between frames
+
+Results
+~~~~~~~
+
+A mismatch prints the cycle (the line number of the case, counting from 0), the field, and the
+expected and actual values, and a failed own check prints its name in the same form. The first ten of
+each are printed, followed by their totals. A run passes only if its last line is ``BENCH PASS``. It
+prints ``BENCH FAIL`` on any mismatch or failed check, when a case file is missing or has no end
+marker, when no line is marked for comparison, when a word never leaves, and when the run outlives its
+case by 148 cycles.
+
+The workload run also prints two figures, which sign-off records as ``bench_pixels_per_cycle`` and
+``bench_latency_cycles``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured as
+     - Limit
+   * - ``pixels_per_cycle``
+     - valid words that left over valid words that entered, counted at the ports over the run
+     - at least 1.0
+   * - ``latency_cycles``
+     - rising edges from the edge that samples a word to the edge at which the receiver samples it
+     - at most 44

@@ -1,0 +1,118 @@
+Baboon-GMAP design review
+=========================
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and
+later by a second reading of the plan alone. Each finding below was worked as a concrete case, and the
+plan was changed as its fix says. The last column names the test or run that shows the case handled.
+Bench runs are the testbench runs of the Baboon-GMAP verification document, named by their case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - DR-1
+     - Linear light held as 14-bit fixed point truncates PQ code 500 (0.56 cd/m², 0.91 LSB of a
+       10,000 cd/m² scale) to zero, so every code below about 600 returns as one of two levels.
+     - serious
+     - Linear light is floating point with a SAMPLE_BITS significand and a 5-bit exponent. Matrices
+       align to the largest exponent and the next curve stage normalizes.
+     - bench run ramp (PQ codes 0 to 1,000, transparent settings, monotonic and within two codes),
+       Accuracy table of the specification
+   * - DR-2
+     - Five macros of 479.78 µm and four channels of 80 µm leave 3 µm at each core end, while the
+       macros' side pins (addr0[7:1], csb0, web0 west, addr1[3:1] east) need routing room there.
+     - serious
+     - Six vertical channels of at least 60 µm, one at each end, with the pin sides stated.
+     - check_floorplan in CI (end channels, pin sides, orientation), first global route with no
+       overflow at a macro side
+   * - DR-3
+     - dout1 on the far edge can drive 27.6 fF, and a route of 550 to 750 µm to the street loads it
+       with 50 to 150 fF on 192 nets. addr1[0] on the far edge cannot meet its slew from the street.
+     - serious
+     - A 50 µm placement strip with rows and taps on each far edge holds the port-1 capture registers
+       and the drivers of clk1, addr1[0] and csb1.
+     - sign-off electrical check on every dout and address pin at the first routed run, placement report
+       of capture-register distance to its pin
+   * - DR-4
+     - The macro's 0.04 ns transition limit on address and mask pins is not met by any cell (buf_16 gives
+       0.046 ns into the bare pin at ss), so repair stops with RSZ-0090.
+     - serious
+     - Repair uses a run-time Liberty copy without the limit, the SDC sets a realistic maximum
+       transition on those pins, each used address pin has a strong driver beside it, and the pins are
+       listed as macro pins whose limit no cell meets.
+     - first placed run with repair completing, sign-off electrical check with the listed pins
+   * - DR-5
+     - Gating whole stage groups on the active flag stalls the flags at a line end, and macros on gated
+       leaves lose table writes in vertical blanking.
+     - serious
+     - Only sample-data registers are gated. Valid, flags, packet path, load bus, settings and the macro
+       clock pins stay on ungated leaves.
+     - bench runs flags and loads, clock-tree report of the macro clock pins
+   * - DR-6
+     - Two packets right after the last active word: the second refills the buffer while the first waits,
+       and both pass their CRC, so the first table gets the second's data.
+     - serious
+     - A header that arrives while the buffer holds unapplied words is dropped and counted.
+     - bench run packets (back-to-back packets)
+   * - DR-7
+     - A valid-low slot inside a line reaches the OUT read position while active words of the same frame
+       follow it, and a table write in that slot changes the curve under the end of the frame.
+     - serious
+     - Writes and settings apply only once 43 cycles have passed since the last active word.
+     - bench run packets (packet right after a line that ends with valid-low gaps)
+   * - DR-8
+     - Double-buffered settings need two registers for the rounding bit, but the ECO may add one.
+     - serious
+     - Settings are single registers loaded when no word is in flight, so the ECO adds exactly one.
+     - ECO revision's bench run that sets the bit after a frame's last word, ECO run report
+   * - DR-9
+     - rst_n falling in a table load leaves a mixed table, and an asynchronous reset can move csb0 or
+       web0 inside the macro's setup window.
+     - serious
+     - Only the synchronizer sees rst_n asynchronously. Tables are undefined after reset and the block
+       stays out of the ready state until they are reloaded and committed.
+     - bench run reset (reset in mid-traffic and in a table load, access in the first cycle after reset)
+   * - DR-10
+     - clk1 of a north macro lies on the far edge, and a clock wire of about 480 µm from a street leaf
+       gives 0.18 ns of slew at typical against the 150 ps limit.
+     - serious
+     - The clock tree reaches each used clk1 through a buffer in the far-edge strip.
+     - sign-off clocks check at the first routed run, clock-tree report of the far-edge buffers
+   * - DR-11
+     - A boundary word written into both macros overwrites the other hue parity, and a packet whose CRC
+       word is the last word of vertical blanking still has writes pending when active video starts.
+     - minor
+     - Boundary words go only to the macro of their hue parity. The interface document states the least
+       gap between a packet and active video, and the outcome of writes cut short.
+     - bench runs loads (boundary table probed node by node) and packets (packet too close to video)
+   * - DR-12
+     - A curve table takes 16 packets. If one fails its CRC, the other 15 are applied and the next frames
+       use a table that mixes two curves, with false bands in the mid-tones.
+     - serious
+     - The first applied table word takes the block out of the ready state, so active words leave with
+       the blanking code, until a commit packet whose word counts match every table's applied words.
+     - bench run packets (dropped table packet, refused commit)
+   * - DR-13
+     - With intensity nodes at k/16 and index i from the upper four bits, every pixel at or above 15/16
+       of full scale needs node 16, which does not exist, and a four-bit add reads the black node.
+     - serious
+     - Node k stands at k/15 of full scale and the index comes from I - I/16, formed in the CORDIC
+       cycles, so it never exceeds 14.
+     - bench run extremes (top intensity), boundary unit test
+   * - DR-14
+     - A late packet's write reaches the LIN pair in the same cycle as the read of the first active word,
+       so either the red and green coefficients are wrong or a word is lost unnoticed.
+     - serious
+     - At each pair the read of an active word wins, the write is cancelled, and the packet counts as
+       cut short, which the commit rule then catches.
+     - bench run packets (packet ending too close to active video), control unit test
+
+Findings that were checked and held: the latency sum of 43 cycles, the core area, the half-cycle read
+budget (about 4.5 ns after the derated clock-to-output), the input and output port budgets (6.4 ns and
+5.8 ns left), the boundary table's hue-parity split including the wrap from hue 31 to 0, and the static
+IR drop estimate. These rest on estimates until the placed and routed runs confirm them.
