@@ -326,7 +326,8 @@ is then cancelled, and every active word then leaves with the blanking code unti
 The block counts, for each table, the payload words of table packets applied in full since the last
 commit. A packet that is dropped or cut short adds nothing, although the words that it had already
 written stay written. A commit packet has five payload words. Word j holds in bits 10:0 the number of
-table words that you sent to table j (0 LIN, 1 PQE, 2 PQD, 3 OUT, 4 BND) since the last commit. The
+words that the commit must find applied to table j (0 LIN, 1 PQE, 2 PQD, 3 OUT, 4 BND) since the last
+commit, which is the payload of every table packet that you sent to it since then. The
 commit succeeds when all five numbers equal the block's counts and, for a table that no successful
 commit has covered since reset, the count is at least the table's size (256 words, 512 for BND). The
 block counts words and does not track addresses, so you must send such a table in full. The counts hold

@@ -390,12 +390,12 @@ def case_packets():
     stimulus.settle()
     lines(stimulus, content)
 
-    # a dropped packet in a multi-packet load, a refused commit, then the packet sent again
+    # a dropped packet in a multi-packet load, a refused commit, then the whole load sent again
     packet_list = tables.table_packets(curve.OUT, out_words)
     packet_list[5] = packet_list[5][:-1] + [packet_list[5][-1] ^ 0x80000000]
     vertical(stimulus, packet_list + [tables.commit_packet([0, 0, 0, 256, 0])])
     lines(stimulus, content)
-    vertical(stimulus, [tables.table_packets(curve.OUT, out_words)[5], tables.commit_packet([0, 0, 0, 256, 0])])
+    vertical(stimulus, tables.table_packets(curve.OUT, out_words) + [tables.commit_packet([0, 0, 0, 256, 0])])
     lines(stimulus, content)
     finish(stimulus)
     return stimulus

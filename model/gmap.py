@@ -5,7 +5,8 @@ from pathlib import Path
 
 from model import boundary, compress, control, cordic, curve, matrix
 
-SAMPLE_BITS = 14
+# SAMPLE_BITS of the RTL top, chosen by trial synthesis
+SAMPLE_BITS = 12
 LATENCY = control.LATENCY
 OUTPUT_EDGE = LATENCY - 1
 CODE_BITS = 12

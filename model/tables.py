@@ -6,8 +6,7 @@ from dataclasses import dataclass
 import numpy as np
 
 from model import boundary, colour, compress, control, curve
-
-SAMPLE_BITS = 14
+from model.gmap import SAMPLE_BITS
 
 REGISTER_CONTROL = 0
 REGISTER_BLANK = 1

@@ -1,6 +1,6 @@
 // Baboon-GMAP top
 module gmap #(
-  parameter SAMPLE_BITS = 14
+  parameter SAMPLE_BITS = 12
 ) (
   input  wire        clk,
   input  wire        rst_n,

@@ -37,15 +37,6 @@ module gmap_curve_csa #(
     end
   endfunction
 
-  function integer span_count;
-    input integer width;
-    begin
-      span_count = 1;
-      while ((1 << span_count) < width) begin
-        span_count = span_count + 1;
-      end
-    end
-  endfunction
 
   localparam LEVELS = level_count(ROWS);
 
@@ -97,33 +88,17 @@ module gmap_curve_csa #(
     end
   endgenerate
 
-  // add the two rows with a Kogge-Stone carry tree
-  localparam SPANS = span_count(WIDTH);
+  // add the two rows with the prefix adder
+  wire unused_carry_out;
 
-  wire [WIDTH*(SPANS+1)-1:0] generate_level;
-  wire [WIDTH*(SPANS+1)-1:0] propagate_level;
-
-  assign generate_level[WIDTH-1:0] = sum & carry;
-  assign propagate_level[WIDTH-1:0] = sum ^ carry;
-
-  genvar span;
-  genvar position;
-  generate
-    for (span = 0; span < SPANS; span = span + 1) begin : gen_span
-      for (position = 0; position < WIDTH; position = position + 1) begin : gen_position
-        if (position >= (1 << span)) begin : gen_merge
-          assign generate_level[WIDTH*(span+1) + position] = generate_level[WIDTH*span + position] | (propagate_level[WIDTH*span + position] & generate_level[WIDTH*span + position - (1 << span)]);
-          assign propagate_level[WIDTH*(span+1) + position] = propagate_level[WIDTH*span + position] & propagate_level[WIDTH*span + position - (1 << span)];
-        end else begin : gen_keep
-          assign generate_level[WIDTH*(span+1) + position] = generate_level[WIDTH*span + position];
-          assign propagate_level[WIDTH*(span+1) + position] = propagate_level[WIDTH*span + position];
-        end
-      end
-    end
-  endgenerate
-
-  wire [WIDTH-1:0] carry_in = {generate_level[WIDTH*SPANS +: WIDTH-1], 1'b0};
-
-  assign total = propagate_level[WIDTH-1:0] ^ carry_in;
+  gmap_adder #(
+    .WIDTH (WIDTH)
+  ) adder (
+    .a         (sum),
+    .b         (carry),
+    .carry_in  (1'b0),
+    .sum       (total),
+    .carry_out (unused_carry_out)
+  );
 
 endmodule

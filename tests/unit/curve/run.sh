@@ -24,7 +24,7 @@ for kind in 0 1 2 3; do
     -GKIND="$kind" -GSAMPLE_BITS="$sample_bits" \
     --top-module tb_gmap_curve --Mdir "$directory/obj" \
     "$root/tests/unit/curve/tb_gmap_curve.v" \
-    "$root/rtl/gmap_curve.v" "$root/rtl/gmap_curve_eval.v" "$root/rtl/gmap_curve_csa.v" \
+    "$root/rtl/gmap_curve.v" "$root/rtl/gmap_curve_eval.v" "$root/rtl/gmap_curve_csa.v" "$root/rtl/gmap_adder.v" \
     "$root/rtl/gmap_icg.v" "$root/rtl/gmap_sram.v" \
     "$root/tb/sky130_sram_1kbyte_1rw1r_32x256_8.v" \
     "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" > "$directory/build.log" 2>&1
