@@ -12,9 +12,10 @@ module gmap_pipe #(
 );
 
   reg  [DEPTH-1:0] active;
-  wire [DEPTH-1:0] stage_clk;
-  reg  [WIDTH-1:0] stage [0:DEPTH-1];
   wire [DEPTH:0]   enter_active = {active, active_in};
+  wire [WIDTH*(DEPTH+1)-1:0] chain;
+
+  assign chain[WIDTH-1:0] = data_in;
 
   // track the active flag of each stage
   always @(posedge clk) begin
@@ -25,28 +26,29 @@ module gmap_pipe #(
     end
   end
 
+  // Give each stage its own register rather than an array element, so that synthesis and the
+  // formal tools see plain flip-flops behind each gate instead of a memory.
   genvar index;
   generate
     for (index = 0; index < DEPTH; index = index + 1) begin : gen_stage
+      wire             stage_clk;
+      reg  [WIDTH-1:0] value;
+
       gmap_icg gate (
         .clk         (clk),
         .enable      (enter_active[index]),
         .test_enable (scan_en),
-        .gated_clk   (stage_clk[index])
+        .gated_clk   (stage_clk)
       );
 
-      if (index == 0) begin : gen_first
-        always @(posedge stage_clk[index]) begin
-          stage[index] <= data_in;
-        end
-      end else begin : gen_next
-        always @(posedge stage_clk[index]) begin
-          stage[index] <= stage[index-1];
-        end
+      always @(posedge stage_clk) begin
+        value <= chain[WIDTH*index +: WIDTH];
       end
+
+      assign chain[WIDTH*(index+1) +: WIDTH] = value;
     end
   endgenerate
 
-  assign data_out = stage[DEPTH-1];
+  assign data_out = chain[WIDTH*DEPTH +: WIDTH];
 
 endmodule
