@@ -90,8 +90,6 @@ synchronizer may not see ``rst_n`` fall at power-up.
      - every status output is 0 after an edge in reset
    * - outputs known
      - ``out_valid``, ``out_data`` and the status outputs hold no X or Z
-   * - scan_out low
-     - ``scan_out`` is 0
    * - blanking code
      - every word that is not active leaves with the same blanking code, which is 0 after reset
    * - blanking code while not ready

@@ -225,10 +225,10 @@ module gmap_tb;
     in_reset = (last_reset_edge == line);
     ready_low_lines = out_status_ready ? 0 : ready_low_lines + 1;
 
-    // known values and idle scan
+    // Check that the outputs are known. scan_out is left out, because once the chains are stitched it
+    // shows the last flop of each chain, which the function does not define.
     status = {out_status_dropped, out_status_applied, out_status_error, out_status_ready};
     if ((^{status, out_valid, out_data}) === 1'bx) check_failed(line, "outputs known", 0, {status, out_valid, out_data});
-    if (scan_out !== 8'd0) check_failed(line, "scan_out low", 0, scan_out);
 
     // zero during reset and until the first accepted word leaves
     if (in_reset) begin
