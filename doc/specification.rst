@@ -1064,4 +1064,167 @@ scan ports stand in the RTL, with ``scan_out`` tied low until insertion.
 Floorplan
 ---------
 
-(to be completed with the derived outline, macro placement, channels, strips, pins and grid)
+The block is a rectangle with its long side west to east. The ten macros stand in two rows of five
+along the north and south core edges, one pair to a column, in stage order from west to east (LIN,
+PQE, BND, PQD, OUT). Copy a of each curve table and the even-hue boundary macro form the north row,
+placed R0. Copy b and the odd-hue boundary macro form the south row, placed MX. Every macro's port-0
+edge (read and write data, ``clk0``, ``addr0[0]`` and the write mask) therefore faces the central
+street, and its port-1 edge faces the nearer core edge. All logic stands in the street, except the
+registers that capture port-1 read data and the drivers of the far-edge pins.
+
+The flow derives every size below from the synthesized cell area, the macro size and its settings, so
+you get a new outline from ``make floorplan`` whenever the RTL or ``SAMPLE_BITS`` changes. The supply
+feed points in the sign-off configuration then have to be copied from ``power_sources.toml`` in the
+floorplan build folder, and the floorplan check fails until they are.
+
+Outline
+~~~~~~~
+
+The core area is the synthesized standard-cell area plus the ten macro areas, divided by the starting
+utilization of 46%. The core height is the square root of that area over the aspect ratio of 1.5, and
+the width is 1.5 times the height. The width must also hold five macros and six vertical channels of
+at least 60 µm, one at each end of the rows and four between the columns, which is
+5 × 479.78 + 6 × 60 = 2,758.9 µm. Where the aspect ratio gives less, the width takes that value and the
+height becomes the area over the width. The width is rounded up to the 0.46 µm site and the height to
+the 2.72 µm row, and the channels share equally what the width leaves beside the macros.
+
+The die adds 11.04 µm on the west and east sides and 10.88 µm (four rows) on the north and south
+sides. The pins and the ends of the met5 straps lie in that margin.
+
+.. list-table:: Outline for SAMPLE_BITS 12
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Synthesized standard-cell area
+     - 495,276 µm²
+   * - Macro area (10 × 479.78 × 397.5 µm)
+     - 1,907,126 µm²
+   * - Core area at 46%
+     - 5.231 mm²
+   * - Core
+     - 2,799.10 × 1,868.64 µm (1.50:1)
+   * - Die
+     - 2,821.18 × 1,890.40 µm
+   * - Channel width
+     - 66.70 µm
+   * - Far-edge strip, north and south
+     - 50.13 µm
+   * - Street height
+     - 973.38 µm
+
+Macro rows
+~~~~~~~~~~
+
+A column's x position is the core's west edge plus one channel, plus one macro width and one channel
+for each column to its west, rounded to the site. The north row's far edge starts one strip height
+(50 µm) below the core's north edge and the south row's far edge one strip height above the core's
+south edge. Each row then moves outwards by less than one met3 pitch, to where the macro's side pins
+sit on met3 tracks. Those pins (``addr0[7:1]``, ``csb0`` and ``web0`` on the west side, ``addr1[3:1]``
+and ``csb1`` on the east side) are met3 shapes whose centres lie 0.19 µm above a multiple of the
+0.68 µm met3 pitch in the macro's own coordinates, in both orientations. The street takes what remains
+of the core height after the two macro rows and the two strips.
+
+The strips keep their rows and taps. They hold the port-1 capture registers and the drivers of
+``addr1[0]`` and ``csb1``, and the clock buffer of ``clk1`` once the tree is built.
+
+Keep-outs and macro pins
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every macro has a hard placement blockage that extends 5 µm beyond its outline. Each channel beside a
+macro row is covered by a soft blockage, six to a row, so that global placement keeps logic in the
+street while detailed placement can still put cells there.
+
+Placement gives each used address, chip-select, write-enable and mask pin its own
+sky130_fd_sc_hd__buf_8, just outside the halo beside the pin, and moves every register that captures
+read data to its ``dout`` pin, because the macro drives at most 27.6 fF and the read has only half a
+cycle. Pins tied to a constant get their own tie cell instead of a driver.
+
+Pins
+~~~~
+
+All ports are met3 pins on the west and east die edges, 5.44 µm (eight met3 tracks) apart, in the order
+below from north to south. Each group is centred on the middle of the street, and buses run from their
+most significant bit down.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pin order, north to south
+   * - west
+     - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``in_valid``, ``in_data[39:0]``
+   * - east
+     - ``out_valid``, ``out_data[39:0]``, ``out_status_dropped[7:0]``, ``out_status_applied[7:0]``,
+       ``out_status_error[2:0]``, ``out_status_ready``, ``scan_out[7:0]``
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Width
+     - Pitch of a VDD and VSS pair
+   * - met1
+     - rails along every row
+     - 0.48 µm
+     - 5.44 µm
+   * - met4
+     - vertical straps, cut round the macros
+     - 1.6 µm
+     - 54.28 µm
+   * - met5
+     - horizontal straps from die edge to die edge, also over the macros
+     - 1.6 µm
+     - 54.4 µm
+
+The nets are VDD and VSS. Each macro joins the grid through its own supply rings (``vccd1`` and
+``vssd1``), whose vertical met4 bars at both sides of the macro meet the met5 straps above them by
+via4. The supply enters at the west and east ends of every met5 strap, where the chip grid continues,
+and the sign-off configuration lists those ends as its feed points. Sign-off judges the static drop at
+the workload power with each macro counted at 5 mW, against 3% per rail.
+
+Well taps (sky130_fd_sc_hd__tapvpwrvgnd_1) stand every 28 µm along each row, offset by 14 µm in
+alternate rows, and every row segment ends in an end cap (sky130_fd_sc_hd__decap_3), including the
+segments that the macros and their halos cut.
+
+Signals route on met1 to met4 and clocks on met3 and met4. met5 carries only the power grid.
+
+Floorplan check
+~~~~~~~~~~~~~~~
+
+``make check-floorplan`` holds the placed database and the flow settings to the targets below. It
+prints one line per item and fails on any miss. Until the scan chains are stitched it reports their
+count as open, never as passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - Starting utilization
+     - 46%, within one point, from the floorplan database before placement
+   * - Aspect ratio
+     - 1.5, within 0.1, long side west to east
+   * - Macro order
+     - five columns west to east in stage order, both macros of a pair in one column
+   * - Macro orientation
+     - north row R0, south row MX, placement fixed, in the settings too
+   * - Channels
+     - at least 60 µm between neighbouring macros and between each end macro and the core edge
+   * - Halos and keep-outs
+     - a 5 µm hard blockage round every macro and a soft blockage over every channel
+   * - Far-edge strips
+     - at least 40 µm high, with rows and taps
+   * - Pin sides
+     - ``in_*``, ``scan_in*``, ``clk``, ``rst_n``, ``test_mode`` and ``scan_en`` on the west edge,
+       ``out_*`` and ``scan_out*`` on the east edge, on met2 to met4
+   * - Feed points
+     - both ends of every met5 strap of each supply net, and no other point
+   * - Routing layers
+     - no signal layer above met4 in the settings
+   * - Scan
+     - every flop a scan flop, and eight chains starting at ``scan_in`` once stitched

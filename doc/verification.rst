@@ -171,3 +171,122 @@ The workload run also prints two figures, which sign-off records as ``bench_pixe
    * - ``latency_cycles``
      - rising edges from the edge that samples a word to the edge at which the receiver samples it
      - at most 44
+
+Own checks
+----------
+
+Sign-off does not trace scan chains, does not simulate in four states, counts only one level of
+registers in its clock figures and does not judge the outline. Four short scripts cover these. Each
+prints its progress, ends with ``CHECK PASS`` or ``CHECK FAIL`` and exits with 1 on a failure. A missing
+tool, file or report section, a line that cannot be read, a crash or a time-out fails the script. Work
+files are written to build/checks/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Checks
+     - Command, from the repository root
+   * - scripts/four_state.py
+     - no control output is unknown after reset
+     - ``python3 scripts/four_state.py``
+   * - scripts/scan_shift.py
+     - every scan chain shifts a pattern through at its own length
+     - ``python3 scripts/scan_shift.py [NETLIST]``
+   * - scripts/clock_report.tcl
+     - insertion delay and skew over all clock sinks, and the clocking of the macro pins
+     - ``CLOCK_DB=DATABASE openroad -no_init -exit scripts/clock_report.tcl``
+   * - scripts/measure.py
+     - starting utilization, core aspect ratio and port-to-port latency
+     - ``python3 scripts/measure.py``
+
+Four-state simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+The bench in tests/four_state/ is built with Icarus Verilog (``-g2012``) on the RTL files of design.json,
+the kit's Verilog model of sky130_fd_sc_hd__sdlclkp_4 (``-DFUNCTIONAL -DUNIT_DELAY=``) and the table
+macro model in tb/. Every register starts at X. The bench holds ``rst_n`` low for four cycles with the
+clock running at 11.111 ns and then plays the first 800 lines of the flags case, which hold further
+reset cycles, blanking, valid-low gaps, packets and active words, followed by 50 idle cycles.
+
+From the second rising edge with ``rst_n`` low onwards, the outputs are sampled at every falling edge.
+``out_valid``, ``out_data[39:36]``, every ``out_status_*`` bit and ``scan_out`` must be 0 or 1, and so
+must the whole of ``out_data`` in every cycle in which ``out_status_ready`` is 0. The first 20 unknown
+fields are printed with their cycle. The tables are never loaded in this stretch, so the block is never
+ready. Use ``--stim`` and ``--lines`` to play another case.
+
+Scan shift
+~~~~~~~~~~
+
+The script reads a flat netlist with stitched chains, by default build/gmap/final/gmap.v, and traces
+each chain from ``scan_in[k]`` through the ``SCD`` pins of the scan flops to ``scan_out[k]``. Buffers,
+inverters and lockup latches are followed, and a chain that splits, loops or ends anywhere else is
+reported as broken. Every scan flop must lie on a chain, except the two stages of the reset
+synchronizer, which the flow leaves out because ``test_mode`` bypasses them.
+
+The netlist is then simulated in Icarus Verilog with the kit's cell models (``-DFUNCTIONAL
+-DUNIT_DELAY=#1``) and the table macro model. The unit delay sits only on the flops and latches of the
+models, so the clock tree settles within its time step and no flop takes its neighbour's new value.
+``test_mode``, ``scan_en`` and ``rst_n`` are held at 1 and ``clk`` runs at 40 ns. Each ``scan_in[k]``
+gets 16 zeros, a walking one, 16 zeros, 32 alternating bits and random bits, twice the longest chain in
+all. A chain passes when the walking one reaches ``scan_out[k]`` after exactly the traced number of
+flops, and every later bit equals the bit applied that many cycles before. The script prints each
+chain's traced and measured length.
+
+Clock tree report
+~~~~~~~~~~~~~~~~~
+
+The report runs in OpenROAD on a database after the clock tree (``CLOCK_DB``, by default
+build/gmap/cts/gmap.odb). It loads the flow's libraries and constraints, removes the derates and
+estimates the wires from placement, so its figures are the tree's own delays and not sign-off's. It
+prints the least, mean and largest late arrival of the rising clock edge, and their spread, at the slow
+and the fast corner, for the flops, for the 20 macro clock pins, and for both together. The arrival at
+every sink goes to build/checks/clock/arrivals.txt.
+
+For every macro clock pin it lists the leaf buffer and the number of cells back to ``clk``. The report
+fails when any cell other than a buffer or an inverter, such as a gmap_icg gate, lies on that path,
+because finding DR-5 of the Baboon-GMAP design review keeps the macros on ungated leaves. For every
+``clk1`` it gives the distance from the leaf buffer to the pin and fails when the buffer of a used port
+does not stand in the far-edge strip (finding DR-10). A port whose ``csb1`` is tied off is listed as
+unused and not judged.
+
+Outline and latency
+~~~~~~~~~~~~~~~~~~~
+
+The script adds the LEF areas of the cells in the synthesized netlist (build/gmap/synth/gmap.v) and of
+its macros, and divides the sum by the core area of the floorplan database
+(build/gmap/floorplan/gmap.odb), which it reads through OpenROAD. The core width over its height gives
+the aspect ratio. The latency is the ``FIGURE latency_cycles`` line of the workload run in
+build/signoff/gmap/bench/, and that run must have passed. Utilization and aspect ratio are held to the
+targets of the floorplan check in the Baboon-GMAP specification, and the latency to the limit in
+Results above. ``--database``, ``--netlist`` and ``--bench`` select other inputs.
+
+Failures on bad inputs
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each script was run once on an input with a known fault and failed as shown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Bad input
+     - Result
+   * - four_state.py
+     - ``--bad``, which takes gmap_packet from tests/cases/four_state_bad/, a copy whose
+       ``status_applied`` register has no reset
+     - ``out_status_applied`` unknown in 843 of 852 judged cycles
+   * - scan_shift.py
+     - ``--cut 3``, which ties the ``SCD`` pin of the middle flop of chain 3 low in a copy of the netlist
+       under build/checks/scan/
+     - chain 3 broken after 333 flops, the walking one never arrives, 556 bits differ
+   * - clock_report.tcl
+     - the placed database, before the clock tree
+     - six used ``clk1`` pins not fed from the far-edge strip
+   * - clock_report.tcl
+     - a copy of a clock-tree database with ``clk0`` of the even boundary macro moved behind the
+       address gate of the boundary lookup
+     - that pin reported as gated
+   * - measure.py
+     - a copy of a workload log with the latency figure raised to 45
+     - latency missed

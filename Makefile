@@ -1,0 +1,63 @@
+# Baboon-GMAP build
+
+DESIGN    := gmap
+THREADS   ?= 8
+BUILD     ?= build/$(DESIGN)
+YOSYS     ?= yosys
+OPENROAD  ?= openroad
+SIGNOFF   ?= signoff
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+export THREADS RTL_FILES
+export BUILD_DIR := $(BUILD)
+export QT_QPA_PLATFORM := offscreen
+
+FLOW_COMMON      := flow/config.tcl flow/setup.tcl
+synth_INPUTS     := flow/config.tcl flow/synth.tcl $(RTL_FILES)
+floorplan_INPUTS := $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl $(BUILD)/synth/$(DESIGN).v
+place_INPUTS     := $(FLOW_COMMON) flow/place.tcl $(wildcard constraints/*.sdc) $(BUILD)/floorplan/$(DESIGN).odb
+
+.PHONY: all synth floorplan place early check-floorplan clean FORCE
+
+all: place
+
+synth: $(BUILD)/synth/$(DESIGN).v
+floorplan: $(BUILD)/floorplan/$(DESIGN).odb
+place: $(BUILD)/place/$(DESIGN).odb
+
+# A stage reruns only when the content of its inputs changes. Its stamp holds their hash and is rewritten only when that
+# hash differs, so file dates alone never start a stage.
+$(BUILD)/%/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $($*_INPUTS) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
+
+$(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/$(DESIGN).v
+$(BUILD)/place/inputs.sha256: $(BUILD)/floorplan/$(DESIGN).odb
+
+$(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha256
+	@echo "synth: yosys, log in $(@D)/synth.log"
+	@STAGE_DIR=$(@D) $(YOSYS) -c flow/synth.tcl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	@grep -A2 "Chip area" $(@D)/stat.txt
+
+$(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha256
+	@echo "floorplan: openroad, log in $(@D)/floorplan.log"
+	@STAGE_DIR=$(@D) $(OPENROAD) -no_init -exit flow/floorplan.tcl 2>&1 | tee $(@D)/floorplan.log | grep --line-buffered "^floorplan:\|^pdn:\|^Error\|ERROR"
+
+$(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha256
+	@echo "place: openroad, log in $(@D)/place.log"
+	@STAGE_DIR=$(@D) $(OPENROAD) -no_init -exit flow/place.tcl 2>&1 | tee $(@D)/place.log | grep --line-buffered "^place:\|^check:\|^worst\|^tns\|^Design area\|^Error\|ERROR"
+
+# checks on the placed design
+check-floorplan: $(BUILD)/place/$(DESIGN).odb
+	@$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log | grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components"
+
+early: $(BUILD)/place/$(DESIGN).odb
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $< 2>&1 | tee $(BUILD)/early.log
+
+clean:
+	rm -rf $(BUILD)

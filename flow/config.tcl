@@ -1,0 +1,100 @@
+# Flow settings
+
+# design
+set design gmap
+set sample_bits 12
+set clock_period 11.111
+
+# kit
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set slow_lib $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_lib $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set rc_rules_max $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set rc_rules_min $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+set site unithd
+
+# macros
+set sram_master sky130_sram_1kbyte_1rw1r_32x256_8
+set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+set sram_lef $sram_dir/lef/$sram_master.lef
+set sram_lib $sram_dir/lib/${sram_master}_TT_1p8V_25C.lib
+
+# Keep enable flops out of mapping and repair. Their scan twins cost 0.39 ns a path, so an enable maps to a mux in
+# front of a plain flop instead.
+set dont_use {
+  sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8
+  sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_*
+  sky130_fd_sc_hd__sedfxtp_* sky130_fd_sc_hd__sedfxbp_*
+}
+set tie_cell sky130_fd_sc_hd__conb_1
+
+# synthesis
+set abc_delay_ps 5000
+set abc_driver sky130_fd_sc_hd__buf_1
+set abc_load 0.005
+
+# floorplan
+set utilization 0.46
+set aspect_ratio 1.5
+set channel_min 60.0
+set strip_height 50.0
+set core_margin 10.0
+set macro_halo 5.0
+set pin_pitch 5.44
+set pin_layer_horizontal met3
+
+# Macro columns from west to east in stage order, each a pattern for the north copy and one for the south copy
+set macro_columns {
+  {linearize.memory_a.*      linearize.memory_b.*}
+  {pq_encode.memory_a.*      pq_encode.memory_b.*}
+  {boundary.even_macro.*     boundary.odd_macro.*}
+  {pq_decode.memory_a.*      pq_decode.memory_b.*}
+  {output_encode.memory_a.*  output_encode.memory_b.*}
+}
+set row_orientations {R0 MX}
+
+# pins
+set west_pins {clk rst_n test_mode scan_en scan_in[7:0] in_valid in_data[39:0]}
+set east_pins {
+  out_valid out_data[39:0]
+  out_status_dropped[7:0] out_status_applied[7:0] out_status_error[2:0] out_status_ready
+  scan_out[7:0]
+}
+
+# taps and power grid
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set endcap_cell sky130_fd_sc_hd__decap_3
+set tap_distance 14
+set rail_width 0.48
+set strap_width 1.6
+set met4_pitch 54.28
+set met5_pitch 54.4
+
+# placement
+set place_density 0.62
+set timing_overflow 40
+set scan_flops {
+  sky130_fd_sc_hd__dfxtp_1 sky130_fd_sc_hd__sdfxtp_1
+  sky130_fd_sc_hd__dfxtp_2 sky130_fd_sc_hd__sdfxtp_2
+  sky130_fd_sc_hd__dfxtp_4 sky130_fd_sc_hd__sdfxtp_4
+  sky130_fd_sc_hd__dfrtp_1 sky130_fd_sc_hd__sdfrtp_1
+  sky130_fd_sc_hd__dfrtp_2 sky130_fd_sc_hd__sdfrtp_2
+  sky130_fd_sc_hd__dfrtp_4 sky130_fd_sc_hd__sdfrtp_4
+  sky130_fd_sc_hd__dfstp_1 sky130_fd_sc_hd__sdfstp_1
+  sky130_fd_sc_hd__dfstp_2 sky130_fd_sc_hd__sdfstp_2
+  sky130_fd_sc_hd__dfstp_4 sky130_fd_sc_hd__sdfstp_4
+}
+set sram_driver sky130_fd_sc_hd__buf_8
+set scan_enable_fanout 24
+set scan_enable_buffer sky130_fd_sc_hd__buf_4
+set sram_slew 0.3
+set setup_margin 0.0
+set repair_moves unbuffer,sizeup,swap,clone,split
+
+# routing
+set min_routing_layer met1
+set max_routing_layer met4
