@@ -21,7 +21,7 @@ synth_INPUTS     := flow/config.tcl flow/synth.tcl $(RTL_FILES)
 floorplan_INPUTS := $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl $(BUILD)/synth/$(DESIGN).v
 place_INPUTS     := $(FLOW_COMMON) flow/place.tcl $(wildcard constraints/*.sdc) $(BUILD)/floorplan/$(DESIGN).odb
 
-.PHONY: all synth floorplan place early check-floorplan clean FORCE
+.PHONY: all synth floorplan place early check-floorplan cases bench ci clean FORCE
 
 all: place
 
@@ -58,6 +58,17 @@ check-floorplan: $(BUILD)/place/$(DESIGN).odb
 
 early: $(BUILD)/place/$(DESIGN).odb
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $< 2>&1 | tee $(BUILD)/early.log
+
+# reference model and testbench
+cases:
+	python3 -m model.cases
+
+bench:
+	@mkdir -p $(BUILD)
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants 2>&1 | tee $(BUILD)/bench.log
+
+# the test command of the README
+ci: bench place early check-floorplan
 
 clean:
 	rm -rf $(BUILD)

@@ -99,51 +99,59 @@ Number formats
 --------------
 
 ``SAMPLE_BITS`` (S below) is a parameter of the top. It sets widths only, never the number of cycles,
-and may take the values 12 to 15. The chosen value is given in the README together with the synthesis
-run that fixed it.
+and may take the values 12 to 15. The block ships at S = 12, the value chosen in "Run 01: trial
+synthesis and the choice of SAMPLE_BITS". Widths, bit positions and figures in this document are given
+at S = 12, with the rule for other values of S where a unit has one.
 
 .. list-table::
    :header-rows: 1
 
    * - Format
      - Fields
+     - Width at S = 12
      - Value
      - Used for
    * - Code
-     - 12-bit unsigned ``c``
+     - unsigned ``c``
+     - 12
      - c / 4096
      - R', G', B' at the ports
    * - Coded
      - S-bit unsigned ``q``
+     - 12
      - q / 2^S
      - PQ-coded LMS', intensity I
    * - Chroma component
      - S-bit two's complement ``q``
+     - 12
      - q / 2^S
      - Ct and Cp, range -0.5 to 0.5
-   * - Linear
-     - 5-bit exponent ``e``, unsigned significand ``m``
+   * - Curve float
+     - 5-bit exponent ``e``, S-bit unsigned significand ``m``
+     - 17
      - m x 2^(e - 31 - S)
-     - linear light from LIN to PQE and from PQD to OUT
+     - linear light from LIN and PQD
+   * - Matrix float
+     - 5-bit exponent ``e``, (S + 2)-bit unsigned significand ``m``
+     - 19
+     - m x 2^(e - 31 - S)
+     - linear light from RGB to LMS and from the programmable matrix
 
 Linear values lie in 0 to 1, where 1 is 10,000 cd/m² for PQ. A linear value need not be normalized.
 Fixed point would not serve there, because PQ spans about 2^21 between its reference black and
-10,000 cd/m², and a 14-bit linear sample would return every PQ code below about 600 as one of two
-levels. A matrix aligns its three inputs to the largest exponent before it multiplies and gives three
-significands with that common exponent. The next curve stage normalizes them on its address path, so
-the matrices keep their cycle counts. The significand widths at each boundary between units are given
-with the unit below.
+10,000 cd/m². A 12-bit linear sample has a step of 2.4 cd/m² and would return every PQ code below
+about 1,000 as one of two levels. A matrix aligns its three inputs to the largest exponent before it
+multiplies and gives three significands with that common exponent. The next curve stage normalizes
+them on its address path, so the matrices keep their cycle counts.
 
 Conversion rules are truncation (floor) unless a unit says otherwise, and every result is clamped to
-its format's range.
+the range of its format.
 
 Unit arithmetic
 ---------------
 
-Each unit below is specified exactly, bit for bit, so that the reference model and the RTL agree on
-every output.
-
-.. The subsections below are owned by the unit designs and give the exact integer arithmetic.
+Each unit below is specified bit for bit, so that the reference model and the RTL agree on every
+output.
 
 Curve stages
 ~~~~~~~~~~~~
@@ -161,62 +169,62 @@ and clamp below. The parameter KIND selects the stage.
      - Input
      - Segment index
      - t
-     - T at S = 14
+     - T
      - Output
    * - 0
      - LIN
-     - 12-bit code ``c``
+     - code ``c``
      - ``c[11:4]``
      - ``c[3:0]``
      - 4
-     - curve float {e, m[S-1:0]}
+     - curve float
    * - 1
      - PQE
-     - matrix float {e, m[S+1:0]}
+     - matrix float
      - normalized, see below
      - normalized, see below
-     - S - 2 = 12
-     - coded, S bits
+     - S - 2 = 10
+     - coded
    * - 2
      - PQD
-     - coded ``q``, S bits
-     - ``q[S-1:S-8]``
-     - ``q[S-9:0]``
-     - S - 8 = 6
-     - curve float {e, m[S-1:0]}
+     - coded ``q``
+     - ``q[11:4]``, in general ``q[S-1:S-8]``
+     - ``q[3:0]``, in general ``q[S-9:0]``
+     - S - 8 = 4
+     - curve float
    * - 3
      - OUT
-     - matrix float {e, m[S+1:0]}
+     - matrix float
      - normalized, see below
      - normalized, see below
-     - S - 2 = 12
-     - coded, S bits
+     - S - 2 = 10
+     - coded
 
 Segment selection for PQE and OUT
 '''''''''''''''''''''''''''''''''
 
 The matrix float is normalized on the address path. Let z be the number of leading zeros of m in its
-S + 2 bits. The sample is treated as follows:
+14 bits (S + 2). The sample is treated as follows:
 
 * If m is 0, or z is greater than e, the shift is e and the segment exponent x is 0.
 * Otherwise the shift is z and x = e - z + 1, which lies between 1 and 32.
-* n is (m << shift) taken modulo 2^(S+1), so the leading one of a normalized sample is dropped.
-* The segment index is {x[4:0], n[S:S-2]} and t is n[S-3:0], so T = S - 2.
+* n is (m << shift) taken modulo 2^13 (2^(S+1)), so the leading one of a normalized sample is dropped.
+* The segment index is {x[4:0], n[12:10]} and t is n[9:0], in general n[S:S-2] and n[S-3:0].
 * If x is 32 the index is 255 and t is all ones.
 
 Segment exponent x from 1 to 31 covers the values 2^(x-31) to 2^(x-30), in eight segments of equal
 width. Exponent 0 covers 0 to 2^-30 linearly with the same segment width, so small values keep their
 resolution instead of being flushed. Zero therefore reads segment 0 at t = 0 and returns c0 of that
-segment. The table spans values below 2, and a value of 2 or more (x = 32) is clamped to the last point of
-segment 255. Values between 1 and 2 fall in the eight segments of exponent 31, whose words give the
+segment. The table spans values below 2, and a value of 2 or more (x = 32) is clamped to the last point
+of segment 255. Values between 1 and 2 fall in the eight segments of exponent 31, whose words give the
 clipped output of the transfer function.
 
 Word layout
 '''''''''''
 
-LIN and PQD return linear light, so their words carry the segment exponent e, which becomes the exponent of
-the output. PQE and OUT return coded values and spend the whole word on coefficients. c0 is unsigned and
-c2 is two's complement. c1 is two's complement in LIN and PQD and unsigned in PQE and OUT, whose
+LIN and PQD return linear light, so their words carry the segment exponent e, which becomes the exponent
+of the output. PQE and OUT return coded values and spend the whole word on coefficients. c0 is unsigned
+and c2 is two's complement. c1 is two's complement in LIN and PQD and unsigned in PQE and OUT, whose
 transfer functions rise across every segment.
 
 .. list-table::
@@ -224,7 +232,7 @@ transfer functions rise across every segment.
 
    * - Stages
      - Field
-     - Bits at S = 14
+     - Bits at S = 12
      - Width for S = 12 to 15
    * - LIN, PQD
      - e
@@ -232,11 +240,11 @@ transfer functions rise across every segment.
      - 5
    * - LIN, PQD
      - c0
-     - 26:13
+     - 26:15
      - S
    * - LIN, PQD
      - c1
-     - 12:4
+     - 14:4
      - 23 - S
    * - LIN, PQD
      - c2
@@ -244,11 +252,11 @@ transfer functions rise across every segment.
      - 4
    * - PQE, OUT
      - c0
-     - 31:17
+     - 31:19
      - S + 1
    * - PQE, OUT
      - c1
-     - 16:6
+     - 18:6
      - 25 - S
    * - PQE, OUT
      - c2
@@ -267,59 +275,99 @@ A = (c0 << (F - f0)) + ((c1·t) << (F - g1)) + ((c2·q) << (F - g2)) + 2^(F-1)
 
 and returns y = A >> F (floor), clamped to 0 and 2^S - 1. The added 2^(F-1) rounds half up. A never
 overflows its width of F + S + 2 bits (two's complement), whatever the word. LIN and PQD return
-{e, y} with e from the word, and PQE and OUT return y.
+{e, y} with e from the word, and PQE and OUT return y. At S = 12, T is 4 in both LIN and PQD, so the
+two stages share every term.
 
 .. list-table::
    :header-rows: 1
 
    * - Term
-     - LIN
-     - PQD
-     - PQE, OUT
-     - Rule for S = 12 to 15
+     - LIN, PQD at S = 12
+     - PQE, OUT at S = 12
+     - Rule for LIN and PQD
+     - Rule for PQE and OUT
    * - d
      - 0
+     - 3
      - 0
      - 3
-     - 0 for LIN and PQD, 3 for PQE and OUT
    * - r
      - 0
+     - 4
      - 0
-     - 6
-     - 0 for LIN and PQD, T - 6 for PQE and OUT
+     - T - 6
    * - f0
      - 0
+     - 1
      - 0
      - 1
-     - 0 for LIN and PQD, 1 for PQE and OUT
    * - g1
-     - 2
-     - 4
-     - 13
-     - T + 26 - 2S for LIN and PQD, T + 29 - 2S for PQE and OUT
+     - 6
+     - 15
+     - T + 26 - 2S
+     - T + 29 - 2S
    * - g2
-     - 3
-     - 7
+     - 5
      - 12
-     - 2T + 9 - S for LIN and PQD, T + 14 - S for PQE and OUT
+     - 2T + 9 - S
+     - T + 14 - S
    * - F
-     - 3
-     - 7
-     - 13
+     - 6
+     - 15
+     - the largest of f0, g1 and g2
      - the largest of f0, g1 and g2
    * - width of A
-     - 19
-     - 23
+     - 20
      - 29
      - F + S + 2
+     - F + S + 2
 
-Over a whole segment the steps work out as follows. In LIN and PQD, c1 moves the output in steps of
-2^(2S-26) LSB (4 at S = 14) up to ±2^(S-4), and c2 in steps of 2^(S-9) LSB (32) up to ±2^(S-6). In PQE
-and OUT, c0 has a step of half an LSB, c1 a step of 2^(2S-29) LSB (0.5) up to 2^(S-4), and c2 a step of
-2^(S-14) LSB (1) up to ±2^(S-9). The top segments of PQ change by about 3.6% of full scale, which c1
-covers at the highest exponent. A segment near black changes by far more relative to its own value and
-bends as strongly as it rises, so the table raises that segment's exponent until c1 and c2 fit. This
-costs resolution only where a code step is already many output LSBs wide.
+Over a whole segment the coefficients move the output as follows, in output LSBs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stages
+     - Coefficient
+     - Step at S = 12
+     - Range at S = 12
+     - Rule for the step
+     - Rule for the range
+   * - LIN, PQD
+     - c1
+     - 1/4
+     - ±256
+     - 2^(2S-26)
+     - ±2^(S-4)
+   * - LIN, PQD
+     - c2
+     - 8
+     - ±64
+     - 2^(S-9)
+     - ±2^(S-6)
+   * - PQE, OUT
+     - c0
+     - 1/2
+     - 0 to 4,095.5
+     - 1/2
+     - 0 to 2^S - 1/2
+   * - PQE, OUT
+     - c1
+     - 1/32
+     - 0 to 256
+     - 2^(2S-29)
+     - 0 to 2^(S-4)
+   * - PQE, OUT
+     - c2
+     - 1/4
+     - ±8
+     - 2^(S-14)
+     - ±2^(S-9)
+
+The top segments of PQ change by about 3.6% of full scale, which c1 covers at the highest exponent. A
+segment near black changes by far more relative to its own value and bends as strongly as it rises, so
+the table raises that segment's exponent until c1 and c2 fit. This costs resolution only where a code
+step is already many output LSBs wide.
 
 Fitting a table
 '''''''''''''''
@@ -331,57 +379,53 @@ input codes, and every exponent from the least that holds the segment up to 14 a
 PQE and OUT the error counts in output LSBs. Points whose value lies above the output range are fitted
 only through the clamp.
 
-The worst errors below come from a run of model/curve.py at S = 14 over every input of each stage,
-with the PQ (Recommendation ITU-R BT.2100, Table 4), HLG (Recommendation ITU-R BT.2100, Table 5, with
-the per-channel OOTF at 1,000 cd/m²) and BT.1886 (gamma 2.4, zero black) functions of model/colour.py.
-For LIN and PQD the error is the distance, in 12-bit codes, between the input and the inverse
-function of the output. For PQE and OUT it is the output error in LSBs, where 4 LSBs make one 12-bit code.
+The worst errors below come from a run of ``python3 -m model.accuracy`` at S = 12. It evaluates every
+input of each stage with the tables that the modes load, which hold the PQ (Recommendation ITU-R
+BT.2100, Table 4), HLG (Recommendation ITU-R BT.2100, Table 5, with the per-channel OOTF at
+1,000 cd/m²) and BT.1886 (gamma 2.4, zero black) functions of model/colour.py. For LIN and PQD the
+error is the distance between the input and the inverse function of the output. For PQE and OUT it is
+the distance between the output and the function clamped to 2^S - 1. Both are counted in 12-bit codes,
+which at S = 12 are also the output LSBs of PQE and OUT.
 
-.. list-table::
+.. list-table:: Curve stage accuracy at S = 12, from model.accuracy
    :header-rows: 1
 
    * - Stage
      - Function
-     - Segment 0
-     - Segments 1 to 255
+     - Segment 0 (codes)
+     - Segments 1 to 255 (codes)
    * - LIN
      - PQ
-     - 0.21 codes
-     - 0.09 codes
+     - 0.70
+     - 0.17
    * - LIN
      - HLG
-     - 1.0 codes
-     - 0.12 codes
-   * - LIN
-     - BT.1886
-     - 2.0 codes
-     - 0.24 codes
-   * - PQD
-     - PQ
-     - 0.39 codes
-     - 0.10 codes
+     - 2.00
+     - 0.31
    * - PQE
      - PQ inverse
-     - 1.0 LSB
-     - 1.0 LSB
+     - 0.50
+     - 0.77
+   * - PQD
+     - PQ
+     - 0.70
+     - 0.17
    * - OUT
      - PQ inverse
-     - 1.0 LSB
-     - 1.0 LSB
+     - 0.50
+     - 0.77
    * - OUT
      - HLG inverse
-     - 1.0 LSB
-     - 1.0 LSB
+     - 0.64
+     - 0.76
    * - OUT
      - BT.1886 inverse
-     - 1.1 LSB
-     - 1.1 LSB
+     - 0.80
+     - 0.74
 
-Note that segment 0 of HLG and BT.1886 follows a power law of exponent 2.4 from zero, which no quadratic
-matches at the first two codes. Codes 0 to 2 of those inputs therefore return within two codes. A grey
-ramp of PQ codes 0 to 1,000 through LIN, PQE, PQD and OUT alone (the matrices left out, since a grey is
-their fixed point) returned monotonic and within one code after truncation to 12 bits in the same run.
-The full chain is measured by the testbench.
+Note that segment 0 of the HLG input follows a power law of exponent 2.4 from zero, which no quadratic
+matches at the first codes. Codes 1 and 2 of that input therefore return within two codes. The grey
+ramp through the whole chain is given under Accuracy below.
 
 Pipeline
 ''''''''
@@ -433,14 +477,14 @@ The only rounding is the final shift, which truncates, and the clamp to the outp
      - Cycle 2
    * - 0
      - RGB to LMS
-     - three curve floats (S + 5 bits)
-     - three matrix floats (S + 7 bits), one exponent
+     - three curve floats (17 bits)
+     - three matrix floats (19 bits), one exponent
      - alignment
      - tree, adder, shift
    * - 1
      - LMS' to ICtCp
      - coded L', M', S'
-     - I (S bits unsigned), Ct and Cp (S bits signed)
+     - I (12 bits unsigned), Ct and Cp (12 bits signed)
      - I, trees for Ct and Cp
      - adders, shift, clamp
    * - 2
@@ -460,18 +504,18 @@ RGB to LMS uses the matrix of Recommendation ITU-R BT.2100, Table 6, which is gi
    S = (  99 R +  309 G + 3688 B) / 4096
 
 The inputs are first aligned to a common exponent E, the largest of the three input exponents and 2.
-Input j with exponent e and significand m becomes a = m >> (E - e), which is 0 when the distance is S or
-more. Each output significand is the row sum of the aligned inputs shifted right by 10, and all three
-outputs carry the exponent E - 2:
+Input j with exponent e and significand m becomes a = m >> (E - e), which is 0 when the distance is S
+(12) or more. Each output significand is the row sum of the aligned inputs shifted right by 10, and all
+three outputs carry the exponent E - 2:
 
 .. code-block:: text
 
    m_L = floor((1688 a_R + 2146 a_G + 262 a_B) / 1024),   e = E - 2
 
-Because every row sums to 4096, the significand stays below 2^(S+2) and the exponent never has to be
-raised. The two extra significand bits keep two bits that would otherwise be lost on a channel that is
-much smaller than the others. Exponents 0 and 1 are aligned as if they were 2, which only affects values
-below 2^-29 of full scale.
+Because every row sums to 4096, the significand stays below 2^14 (2^(S+2)) and the exponent never has
+to be raised. The two extra significand bits keep two bits that would otherwise be lost on a channel
+that is much smaller than the others. Exponents 0 and 1 are aligned as if they were 2, which only
+affects samples whose three values all lie below 2^-30 of full scale.
 
 LMS' to ICtCp uses the matrix of Recommendation ITU-R BT.2100, Table 6, for ICtCp in units of 1/4096.
 The rows of Ct and Cp sum to zero, so a grey input gives Ct = Cp = 0 exactly.
@@ -482,10 +526,10 @@ The rows of Ct and Cp sum to zero, so a grey input gives Ct = Cp = 0 exactly.
    Ct = clamp(floor((6610 L' - 13613 M' + 7003 S') / 4096), -2^(S-1), 2^(S-1) - 1)
    Cp = clamp(floor((17933 L' - 17390 M' - 543 S') / 4096), -2^(S-1), 2^(S-1) - 1)
 
-ICtCp to LMS' is the inverse of that matrix. Its I column is exactly 1, and its other coefficients are
-the exact inverse rounded to 16 fraction bits. With Ct and Cp limited to 0.5, the coefficient error
-changes a result by at most 2^-17, which is a quarter of an output LSB at S = 15, so the same
-coefficients serve every value of S.
+At S = 12 the clamp limits are -2,048 and 2,047. ICtCp to LMS' is the inverse of that matrix. Its I
+column is exactly 1, and its other coefficients are the exact inverse rounded to 16 fraction bits. With
+Ct and Cp limited to 0.5, the coefficient error changes a result by at most 2^-17, which is a quarter
+of an output LSB at S = 15, so the same coefficients serve every value of S.
 
 .. code-block:: text
 
@@ -514,8 +558,9 @@ coefficients serve every value of S.
      - 36702 / 65536 (exact 0.5600313)
      - -21013 / 65536 (exact -0.3206272)
 
-The tree widths are S + 12 bits for RGB to LMS, S + 16 for LMS' to ICtCp and S + 18 for ICtCp to LMS'
-(26, 30 and 32 bits at S = 14). Every product and sum is exact within these widths for S from 12 to 15.
+The tree widths are 24 bits for RGB to LMS, 28 for LMS' to ICtCp and 30 for ICtCp to LMS' (S + 12,
+S + 16 and S + 18). Every product and sum is exact within these widths for S from 12 to 15. The
+accuracy of the matrices is given with the programmable matrix below.
 
 CORDIC
 ~~~~~~
@@ -597,26 +642,26 @@ The outputs are truncated from the final values:
    chroma = floor(x / 16)
    intensity_index = I - (I >> 4)
 
-x and y are S + 5 bits wide (19 at S = 14), x unsigned and y signed, and z is 18 bits modulo a full
-circle. The chroma includes the gain of iterations 0 to 12, K = 1.646760, so it reaches at most
-K x 2^(S-1) x sqrt(2) = 1.1645 x 2^S and fits its S + 1 bits without a clamp. The hue is 0 on the +Ct
-axis and increases towards +Cp. A vector just below the +Ct axis gives a hue near 2^16 or wraps to a
-small value, within the accuracy below.
+x and y are 17 bits wide (S + 5), x unsigned and y signed, and z is 18 bits modulo a full circle. The
+chroma includes the gain of iterations 0 to 12, K = 1.646760, so it reaches at most
+K x 2^(S-1) x sqrt(2) = 1.1645 x 2^S and fits its 13 bits (S + 1) without a clamp. The hue is 0 on the
++Ct axis and increases towards +Cp. A vector just below the +Ct axis gives a hue near 2^16 or wraps to
+a small value, within the accuracy below.
 
 When Ct = Cp = 0, x and y stay 0, every iteration takes the y >= 0 branch, and the result is hue 18180
 (99.87 degrees) and chroma 0. The boundary lookup then reads a node at that hue, and the compressor
 leaves the zero vector unchanged.
 
 The intensity index places boundary intensity node k at k/15 of full scale. Its upper four bits are the
-node and the rest the fraction. For every I below 2^S - 1 the node is at most 14. At I = 2^S - 1 the
-index is exactly 15 x 2^(S-4), which is node 15 with fraction 0, so the boundary lookup must give the
-upper node a weight of zero there rather than read beyond node 15.
+node and the rest the fraction. For every I below 2^S - 1 the node is at most 14. At I = 4,095
+(2^S - 1) the index is exactly 3,840 (15 x 2^(S-4)), which is node 15 with fraction 0, so the boundary
+lookup must give the upper node a weight of zero there rather than read beyond node 15.
 
-The figures below come from a run of the unit test's accuracy script at S = 14 on 200,000 random pairs,
+The figures below come from a run of ``python3 -m model.accuracy`` at S = 12 on 200,000 random pairs,
 measured against atan2 and K times the exact magnitude. Small vectors lose hue accuracy because y has
 only four guard bits below the input LSB.
 
-.. list-table:: CORDIC accuracy at S = 14, measured on the model
+.. list-table:: CORDIC accuracy at S = 12, from model.accuracy
    :header-rows: 1
 
    * - Radius of (Ct, Cp)
@@ -626,14 +671,14 @@ only four guard bits below the input LSB.
      - 0.555 degrees
      - 0.076 degrees
    * - 256 to 2048 LSB
-     - 0.051 degrees
-     - 0.011 degrees
+     - 0.053 degrees
+     - 0.010 degrees
    * - 2048 LSB and more
      - 0.021 degrees
      - 0.009 degrees
 
-The chroma error lies between -1.19 and +0.49 LSB, with a mean of -0.33 LSB, because every shift
-truncates. The same figures hold within 0.06 LSB and 0.003 degrees at S = 12 and S = 15.
+The chroma error lies between -1.13 and +0.49 LSB, with a mean of -0.31 LSB, because every shift
+truncates.
 
 Boundary lookup
 ~~~~~~~~~~~~~~~
@@ -661,18 +706,18 @@ K is the gain of the CORDIC, so the chroma from the CORDIC divided by K is the t
 reciprocal carries K, which lets the compressor form the ratio of chroma to limit with one product, and
 the limit field stays in the units of Ct and Cp, which lets the compressor clamp with a shift. To fill
 the node for a chroma limit c (0 <= c < 1), you write limit = min(65535, round(c x 2^16)) and
-reciprocal = min(65535, round(1024 / (K x c))), with reciprocal = 65535 for c = 0. The reciprocal
-saturates for limits below about 0.0095.
+reciprocal = min(65535, round(1024 / (K x c))), rounding half up, with reciprocal = 65535 for c = 0.
+The reciprocal saturates for limits below about 0.0095.
 
 Node (h, k) stands at hue h/32 of the circle and intensity k/15 of full scale. The lookup takes the
-16-bit hue and the S-bit intensity index and forms these fields by truncation.
+16-bit hue and the 12-bit intensity index and forms these fields by truncation.
 
 .. list-table:: Lookup fields
    :header-rows: 1
 
    * - Field
-     - Bits
-     - S = 14
+     - Bits at S = 12
+     - Bits for S = 12 to 15
    * - hue node j
      - ``hue[15:11]``
      - ``hue[15:11]``
@@ -680,17 +725,16 @@ Node (h, k) stands at hue h/32 of the circle and intensity k/15 of full scale. T
      - ``hue[10:5]``
      - ``hue[10:5]``
    * - intensity node i
+     - ``intensity_index[11:8]``
      - ``intensity_index[S-1:S-4]``
-     - ``intensity_index[13:10]``
-   * - intensity fraction fi (F = S - 4 bits)
-     - ``intensity_index[S-5:0]``
-     - ``intensity_index[9:0]``
+   * - intensity fraction fi (F bits)
+     - ``intensity_index[7:0]``, F = 8
+     - ``intensity_index[S-5:0]``, F = S - 4
 
 The four nodes that surround the sample are (j, i), (j1, i), (j, i1) and (j1, i1), where
 j1 = (j + 1) mod 32 and i1 = (i + 1) mod 16. Hue node 31 is therefore followed by node 0. The CORDIC
-unit gives intensity_index = I - (I >> 4), which never exceeds 15 x 2^(S-4). Node 15 is reached
-only at that value, where fi is 0, so node (h, 0) that is read in place of the missing node 16 has
-no weight.
+unit gives intensity_index = I - (I >> 4), which never exceeds 15 x 2^(S-4). Node 15 is reached only at
+that value, where fi is 0, so node (h, 0) that is read in place of the missing node 16 has no weight.
 
 The even hue of j and j1 is read from the even macro and the odd hue from the odd macro. Port 0 of each
 macro reads intensity i and port 1 reads intensity i1. With j = 2m + p (p the parity of j), the word
@@ -716,9 +760,9 @@ Both fields are interpolated in the same way. With v(h, k) the field of node (h,
 
   sum = v(j, i)(2^F - fi)(64 - fh) + v(j, i1) fi (64 - fh) + v(j1, i)(2^F - fi) fh + v(j1, i1) fi fh
 
-is formed without rounding and truncated once, out = sum >> (F + 6). The sum has F + 22 bits, and the
-output is its bits F + 21 to F + 6 (bits 31:16 for S = 14). Because the weights sum to 2^(F + 6),
-the output never exceeds the largest of the four nodes and needs no clamp.
+is formed without rounding and truncated once, out = sum >> (F + 6). The sum has 30 bits (F + 22), and
+the output is its bits 29:14 (F + 21 to F + 6). Because the weights sum to 2^(F + 6), the output never
+exceeds the largest of the four nodes and needs no clamp.
 
 The hue truncation and the output truncation are the only rounding steps in the unit. The round
 setting is reserved for round-to-nearest at exactly these two points, and this revision ignores it.
@@ -733,7 +777,8 @@ setting is reserved for round-to-nearest at exactly these two points, and this r
    * - 2
      - the four read words, with no logic between the macro outputs and the registers
    * - 3
-     - per macro, the field interpolated across intensity, v(h, i)(2^F - fi) + v(h, i1) fi (F + 16 bits)
+     - per macro, the field interpolated across intensity, v(h, i)(2^F - fi) + v(h, i1) fi (24 bits,
+       F + 16)
    * - 4
      - limit and reciprocal
 
@@ -742,6 +787,38 @@ registered once beside the pair and is written in the next cycle through port 0 
 hue parity. Table address 16h + k goes to macro h mod 2 at word address 16 x (h >> 1) + k. If an
 active word is at the inputs of the unit in the cycle in which the registered write would enter the
 macro, the read is served, the write is dropped and ``load_cancel`` is 1 for the following cycle.
+
+The reciprocal is interpolated on its own rather than taken from the interpolated limit. Because
+1 / c is convex, the interpolated reciprocal is at least the reciprocal of the interpolated limit, so
+the compressor sees a ratio that is too high and compresses more than its gain curve asks for. The
+error is small where the four nodes hold similar limits and large where they differ widely, such as
+next to a node whose limit is close to 0.0095. The table below comes from a run of
+``python3 -m model.accuracy`` at S = 12 on 20,000 random hues and intensity indices per table. The
+limit field is compared with a floating-point interpolation of the same nodes at the same fractions.
+The ratio is compared with 1 / (K x interpolated limit), counting only samples in which no node holds
+a saturated reciprocal.
+
+.. list-table:: Boundary lookup accuracy at S = 12, from model.accuracy
+   :header-rows: 1
+
+   * - Table
+     - Limit field error
+     - Samples judged for the ratio
+     - Median ratio excess
+     - 99th percentile ratio excess
+     - Largest ratio excess
+   * - BT.1886, BT.709
+     - -1.00 to 0 LSB
+     - 8,044
+     - 1.18%
+     - 46.8%
+     - 76.9%
+   * - PQ, BT.709
+     - -1.00 to 0 LSB
+     - 17,327
+     - 0.29%
+     - 25.0%
+     - 76.9%
 
 Soft-knee compressor
 ~~~~~~~~~~~~~~~~~~~~
@@ -752,7 +829,7 @@ chosen by the table author. The curve has 32 entries G[0] to G[31], unsigned Q1.
 gain at ratio j/8. A curve is usually 1.0 (0x8000) up to the knee and falls beyond it so that the ratio
 times the gain stays at most 1 for every ratio up to 4.
 
-The inputs are the chroma c (S + 1 bits, K included), Ct and Cp (S bits, signed), and the interpolated
+The inputs are the chroma c (13 bits, K included), Ct and Cp (12 bits, signed), and the interpolated
 limit and reciprocal r of the boundary lookup. Every step below is exact until its stated truncation.
 
 .. list-table:: Compressor arithmetic
@@ -760,13 +837,13 @@ limit and reciprocal r of the boundary lookup. Every step below is exact until i
 
    * - Step
      - General rule
-     - S = 14
+     - S = 12
    * - product
      - P = c x r, S + 17 bits
-     - 31 bits
+     - 29 bits
    * - ratio x, unsigned Q2.13
      - x = 2^15 - 1 if P >= 2^(S+12), else P >> (S - 3)
-     - x = ``P[25:11]``, or 0x7FFF if ``P[30:26]`` is not 0
+     - x = ``P[23:9]``, or 0x7FFF if ``P[28:24]`` is not 0
    * - segment and fraction
      - j = ``x[14:10]``, t = ``x[9:0]``
      - same
@@ -778,18 +855,19 @@ limit and reciprocal r of the boundary lookup. Every step below is exact until i
      - same
    * - scaled components
      - Ct' = (Ct x g) >> 15, arithmetic, S + 1 bits
-     - 15 bits
+     - 13 bits
    * - bound
      - B = limit >> (16 - S), S bits
-     - ``limit[15:2]``
+     - ``limit[15:4]``
    * - output
      - Ct' clamped to -min(B, 2^(S-1)) and min(B, 2^(S-1) - 1)
-     - -min(B, 8192) to min(B, 8191)
+     - -min(B, 2048) to min(B, 2047)
 
 Cp is treated exactly as Ct. The last segment uses G[31] at both ends, so the gain is constant from
 ratio 31/8 to 4. The shifts are floor operations, so a negative Ct' rounds towards minus infinity.
 The clamp to the bound is the only use of the limit. It holds Ct and Cp inside a box around the
-boundary even when the gain curve lets the chroma pass the limit.
+boundary even when the gain curve lets the chroma pass the limit. Its effect on colours far outside
+the gamut is given under Accuracy below.
 
 When compress_enable is 0, a and b are both 0x8000 and B is 2^S - 1. The gain is then exactly 1.0, the
 clamp reaches the full range of the format, and Ct and Cp leave unchanged with the same latency.
@@ -800,7 +878,7 @@ clamp reaches the full range of the format, and Ct and Cp leave unchanged with t
    * - Edge
      - Registered
    * - 1
-     - bits S + 16 to S - 3 of P, B, Ct and Cp
+     - bits 28 to 9 of P (S + 16 to S - 3), B, Ct and Cp
    * - 2
      - a, t and the four blends 3a, 2a + b, a + 2b and 3b of each pair of bits of t
    * - 3
@@ -833,20 +911,20 @@ a_0, a_1 and a_2. Output c is formed from row c of the coefficients:
 All three outputs carry e. Negative sums become 0. The exponent is raised only as far as the largest of
 the three sums needs, so a unit matrix passes an input with exponent 2 or more through with e = E - 2
 and the significand scaled by 4. When the raise would take the exponent past 31, it stops at 31 and a
-significand that still does not fit is clamped to 2^(S+2) - 1, which is a value just below 4.
+significand that still does not fit is clamped to 2^14 - 1 (2^(S+2) - 1), which is a value just
+below 4.
 
 Each coefficient is split into eight radix-4 Booth digits, so an output has 24 partial products. Each
 is stored with its sign bit inverted and an offset of 2^(S+1), and one constant row removes the 24
-offsets. The carry-save tree is S + 18 bits wide (32 at S = 14) and 25 rows deep. Its sum and carry
-words are registered at the end of cycle 2, and cycle 3 resolves them and finds k. The coefficients are
-read in cycle 2, so they must not change while a word is in the unit, which the settings rules already
-ensure.
+offsets. The carry-save tree is 30 bits wide (S + 18) and 25 rows deep. Its sum and carry words are
+registered at the end of cycle 2, and cycle 3 resolves them and finds k. The coefficients are read in
+cycle 2, so they must not change while a word is in the unit, which the settings rules already ensure.
 
-The figures below come from a run of the unit test's accuracy script at S = 14 on 50,000 input triples
+The figures below come from a run of ``python3 -m model.accuracy`` at S = 12 on 50,000 input triples
 per matrix, with exponents up to 3 apart, measured against the exact product of the unaligned inputs
 in the LSB of each output. They apply to sums that are neither clamped nor saturated.
 
-.. list-table:: Matrix accuracy at S = 14, measured on the model
+.. list-table:: Matrix accuracy at S = 12, from model.accuracy
    :header-rows: 1
 
    * - Matrix
@@ -859,28 +937,28 @@ in the LSB of each output. They apply to sums that are neither clamped nor satur
      - -0.50 LSB
    * - RGB to LMS
      - exponents up to 3 apart
-     - 4.41 LSB
+     - 4.39 LSB
      - -1.20 LSB
    * - LMS' to ICtCp
      - any
      - 1.00 LSB
-     - -0.34 LSB
+     - -0.33 LSB
    * - ICtCp to LMS'
      - any
-     - 1.07 LSB
+     - 1.02 LSB
      - -0.50 LSB
    * - LMS' to ICtCp and back
      - any
      - 2.00 LSB
-     - -0.79 LSB
+     - -0.78 LSB
    * - programmable, coefficients -1.5 to 2.2
      - equal exponents
      - 1.00 LSB
-     - -0.49 LSB
+     - -0.50 LSB
    * - programmable, coefficients -1.5 to 2.2
      - exponents up to 3 apart
-     - 14.3 LSB
-     - -1.24 LSB
+     - 14.24 LSB
+     - -1.26 LSB
 
 The larger errors with unequal exponents come from the alignment, which drops the low bits of the
 smaller inputs. An output LSB is a quarter of the aligned input LSB, so a 4.4 LSB error is 1.1 LSB of
@@ -892,30 +970,30 @@ Accuracy
 
 The curve tables hold the published transfer functions, fitted segment by segment. PQ uses the EOTF
 and its inverse of Recommendation ITU-R BT.2100, Table 4. BT.1886 output assumes a peak of 100 cd/m²
-and zero black (Recommendation ITU-R BT.1886, Annex 1), which makes the display light 100 V^2.4 cd/m². The
-target matrix takes LMS to linear RGB in the output primaries (Recommendation ITU-R BT.2020, Table 4,
-and Recommendation ITU-R BT.709, Part 2), with every row rounded to 12 fraction bits and adjusted so
-that it sums to exactly 1.0, which keeps greys grey.
-
-HLG is linearized per channel, and this is an approximation. The LIN table applies the inverse OETF of
-Recommendation ITU-R BT.2100, Table 5, followed by the OOTF at a nominal peak of 1,000 cd/m² (system
-gamma 1.2) with the luminance term replaced by the channel itself. Each channel then becomes
-1,000 E^1.2 cd/m². The HLG output table inverts the same per-channel form. Greys are exact, but a
-saturated colour comes out more saturated than the full OOTF would make it. Over 20,000 random HLG
-codes the per-channel form differs from the full OOTF by a median ΔE_ITP of 14.5 and at most 45.8
-(Recommendation ITU-R BT.2124). The figures below measure the block against the per-channel form.
+and zero black (Recommendation ITU-R BT.1886, Annex 1), which makes the display light 100 V^2.4 cd/m².
+The target matrix takes LMS to linear RGB in the output primaries (Recommendation ITU-R BT.2020,
+Table 4, and Recommendation ITU-R BT.709, Part 2), with every row rounded to 12 fraction bits and
+adjusted so that it sums to exactly 1.0, which keeps greys grey.
 
 An output curve clips linear light above its peak (10,000 cd/m² for PQ, 1,000 cd/m² for HLG,
 100 cd/m² for BT.1886) to the top code, and the boundary table is computed at the same peak. Each
 boundary node holds the largest chroma along its hue, at intensity k/15, for which R, G and B in the
 target primaries all lie between 0 and the peak.
 
-The figures in the table were taken from runs of the reference model at S = 14, with compression off,
-against a floating-point evaluation of the same functions. The random colours are drawn uniformly in
-output code space and mapped back to input codes, so every one lies inside the target gamut. ΔE_ITP
-compares display light.
+Every accuracy figure in this section and in the unit sections above comes from one run of
+``python3 -m model.accuracy`` from the repository root at S = 12, which takes about a minute. The
+figures hold for the unit arithmetic and table fits as they stand, and you must run the script again
+after a change to either.
 
-.. list-table:: Model error against floating point
+Model against floating point
+''''''''''''''''''''''''''''
+
+The paths below run through the whole reference model with compression off and are compared with a
+floating-point evaluation of the same functions. The random colours are drawn uniformly in output code
+space and mapped back to input codes, so every one lies inside the target gamut. ΔE_ITP
+(Recommendation ITU-R BT.2124) compares display light.
+
+.. list-table:: Model error against floating point at S = 12, from model.accuracy
    :header-rows: 1
 
    * - Path
@@ -926,65 +1004,123 @@ compares display light.
      - 99th percentile ΔE_ITP
    * - grey ramp, PQ codes 0 to 1,000, PQ BT.2020 in and out
      - 1,001
-     - 1
-     - 0.004
+     - 2
+     - 0.003
      -
      -
    * - PQ BT.2020 to PQ BT.2020
      - 1,499
-     - 1,154
-     - 26.9
-     - 0.86
-     - 0.60
+     - 1,743
+     - 62.6
+     - 3.00
+     - 2.22
    * - HLG BT.2020 to HLG BT.2020
      - 1,498
-     - 378
-     - 5.6
-     - 0.66
-     - 0.47
+     - 696
+     - 15.0
+     - 3.01
+     - 1.62
    * - PQ BT.2020 to BT.1886 BT.709
      - 1,468
-     - 291
-     - 4.9
-     - 0.48
-     - 0.40
+     - 585
+     - 17.0
+     - 2.11
+     - 1.53
    * - HLG BT.2020 to PQ BT.709
      - 1,474
-     - 584
-     - 6.9
-     - 0.56
-     - 0.45
+     - 1,095
+     - 17.5
+     - 2.50
+     - 1.50
    * - PQ BT.2020 to HLG BT.2020
      - 1,500
-     - 355
-     - 4.6
-     - 0.65
-     - 0.45
+     - 760
+     - 14.7
+     - 2.51
+     - 1.73
 
-The grey ramp comes back monotonic and identical in R, G and B. Twelve of its 3,003 channel values are
-one code low and the rest are exact, so the ramp meets the bound of two codes set by finding DR-1 of the
-Baboon-GMAP design review.
+The grey ramp comes back monotonic and identical in R, G and B. Two of its 1,001 levels come out high,
+one by one code and one by two, and the rest are exact. The ramp therefore meets the bound of two codes
+set by finding DR-1 of the Baboon-GMAP design review, with no margin.
 
-The large code errors of the colour paths all lie in the darkest channel of a bright, saturated colour,
-for example a red of about 10 cd/m² beside a green of about 9,000 cd/m². The PQ-coded LMS and the
-ICtCp samples carry S bits, and the step back to RGB subtracts components of similar size, so a channel
-far below the other two keeps only a few significant bits. You will not see this, because the worst
-ΔE_ITP of every mode stays below 1.
+The large code errors of the colour paths all lie in the darkest channel of a bright, saturated colour.
+For example, a red of about 40 cd/m² beside a green of about 7,000 cd/m² comes back with a red code
+of 0. The PQ-coded LMS and the ICtCp samples carry 12 bits, and the step back to RGB subtracts
+components of similar size, so a channel far below the other two keeps only a few significant bits.
+At S = 12 the worst ΔE_ITP of every mode lies between 2.1 and 3.0, and the 99th percentile between 1.5
+and 2.2. These are above 1, which Recommendation ITU-R BT.2124 takes as about one just noticeable
+difference, so such colours can differ visibly from the floating-point result. Greys are not affected.
 
-The compressor was measured with the default curve (1.0 up to a ratio of 0.8, then a rational shoulder
-that approaches 1.0). From PQ BT.2020 to BT.1886 BT.709, 1,500 random colours that lie
-outside BT.709 at 100 cd/m², with a luminance between 0.1 and 50 cd/m², were compressed and converted to
-the target in floating point. Before compression the median colour lies 13.7% of the peak outside the
-gamut and the worst 817%. After it, the median lies inside, 94.7% lie within 1% of the gamut, and the
-worst lies 19.6% outside. The worst colours have more than four times the chroma of the limit (159 of
-the 1,500), where the ratio saturates at 4 and the box clamp lets the chroma reach 1.41 times the
-limit along the diagonals. The hue moves by at most 10.7°, through the box clamp alone. From HLG
-BT.2020 to PQ BT.709 every compressed colour lands inside the gamut and the hue moves by at most 0.06°.
-In the workload case (PQ BT.2020 in and out), 1,845 of the 9,600 active words lie above the knee and 712
-beyond the interpolated limit.
+HLG input
+'''''''''
 
-These figures hold for the unit arithmetic and table fits above as they stand, and must be taken again
-after a change to either.
+HLG is linearized per channel, and this is an approximation. The LIN table applies the inverse OETF of
+Recommendation ITU-R BT.2100, Table 5, followed by the OOTF at a nominal peak of 1,000 cd/m² (system
+gamma 1.2) with the luminance term replaced by the channel itself. Each channel then becomes
+1,000 E^1.2 cd/m². The HLG output table inverts the same per-channel form. Greys are exact, but a
+saturated colour comes out more saturated than the full OOTF would make it. Over 20,000 random HLG
+codes the per-channel form differs from the full OOTF by a median ΔE_ITP of 14.5 and at most 45.8. The
+figures above measure the block against the per-channel form.
+
+Compressor
+''''''''''
+
+The compressor was measured with the default curve, which is 1.0 up to a ratio of 0.8 and then follows
+a rational shoulder that approaches 1.0. For each of two modes, 1,500 random colours that lie outside
+the target gamut at its peak, with a luminance between 0.1% and 50% of the peak, were compressed and
+converted to the target in floating point. The excursion is the largest distance of R, G or B outside
+0 to the peak, as a share of the peak, and is negative for a colour inside.
+
+.. list-table:: Compressor on out-of-gamut colours at S = 12, from model.accuracy
+   :header-rows: 1
+
+   * - Figure
+     - PQ BT.2020 to BT.1886 BT.709
+     - HLG BT.2020 to PQ BT.709
+   * - median excursion before
+     - 13.7%
+     - 0.4%
+   * - worst excursion before
+     - 816%
+     - 6%
+   * - median excursion after
+     - -0.6%
+     - -0.0%
+   * - worst excursion after
+     - 19.6%
+     - -0.0%
+   * - colours within 1% of the gamut after
+     - 94.8%
+     - 100%
+   * - colours whose ratio saturates at 4
+     - 158
+     - 0
+   * - colours changed by the box clamp
+     - 44
+     - 0
+   * - worst chroma after the gain, in limits
+     - 1.99
+     - 0.98
+   * - worst chroma after the clamp, in limits
+     - 1.41
+     - 0.98
+   * - worst hue shift
+     - 10.67°
+     - 0.20°
+   * - worst hue shift of colours the clamp leaves alone
+     - 0.28°
+     - 0.20°
+
+In the workload case (PQ BT.2020 in and out), 1,847 of the 9,600 active words lie above the knee and
+719 beyond the interpolated limit.
+
+The compressor has two known weaknesses, both seen in the BT.1886 BT.709 run:
+
+* The ratio saturates at 4. A colour more than four times beyond its limit gets the gain of ratio 4,
+  so it stays outside the limit. After the gain the worst chroma is 1.99 times the limit.
+* The box clamp holds Ct and Cp each within the limit. The chroma can still reach 1.41 times the limit
+  on the diagonals, and because each component is clamped on its own, the hue moves. The clamp moved
+  the hue by up to 10.67°, while colours that it left alone moved by at most 0.28°.
 
 Memories
 --------
