@@ -33,6 +33,9 @@ foreach inst [$block getInsts] {
 global_connect
 puts "place: $replaced flops replaced by scan flops"
 
+# Read the constraints again, because exceptions on the replaced flops' pins went with the old instances.
+read_sdc $flow_dir/../constraints/gmap_flow.sdc
+
 # give each tie load its own tie cell
 repair_tie_fanout $tie_cell/HI
 repair_tie_fanout $tie_cell/LO

@@ -1,0 +1,55 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is the worst setup slack at ss_100C_1v60 (estimated
+parasitics before routing), hold is the worst hold slack at ff_n40C_1v95, and area is cells and macros.
+A dash marks a figure that the stage does not give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (µm²)
+   * - r01 trial synthesis, SAMPLE_BITS 14, 13, 12
+     - a86d3d4
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 2,353,258 at 12
+   * - r02 first placement, SAMPLE_BITS 14
+     - a86d3d4
+     - placement
+     - -1.574
+     - -9.046
+     - -
+     - -
+     - -
+     - 2,612,330
+   * - r03 placement, SAMPLE_BITS 12
+     - 06b2b04
+     - placement
+     - +0.053
+     - 0
+     - -
+     - -
+     - -
+     - 2,612,330
+   * - r04 placement with the rounding reserve
+     - RUN04
+     - placement
+     - -0.017
+     - -0.020
+     - -
+     - -
+     - -
+     - 2,593,752
