@@ -45,7 +45,7 @@ A dash marks a figure that the stage does not give.
      - -
      - 2,612,330
    * - r04 placement with the rounding reserve
-     - RUN04
+     - 24466f4
      - placement
      - -0.017
      - -0.020
