@@ -197,7 +197,7 @@ files are written to build/checks/.
      - insertion delay and skew over all clock sinks, and the clocking of the macro pins
      - ``CLOCK_DB=DATABASE openroad -no_init -exit scripts/clock_report.tcl``
    * - scripts/measure.py
-     - starting utilization, core aspect ratio and port-to-port latency
+     - starting utilization and core aspect ratio
      - ``python3 scripts/measure.py``
 
 Four-state simulation
@@ -237,11 +237,13 @@ Clock tree report
 ~~~~~~~~~~~~~~~~~
 
 The report runs in OpenROAD on a database after the clock tree (``CLOCK_DB``, by default
-build/gmap/cts/gmap.odb). It loads the flow's libraries and constraints, removes the derates and
-estimates the wires from placement, so its figures are the tree's own delays and not sign-off's. It
-prints the least, mean and largest late arrival of the rising clock edge, and their spread, at the slow
-and the fast corner, for the flops, for the 20 macro clock pins, and for both together. The arrival at
-every sink goes to build/checks/clock/arrivals.txt.
+build/gmap/cts/gmap.odb). It loads the flow's libraries and constraints and removes the derates, so its
+figures are the tree's own delays and not sign-off's. The wires are taken from the parasitics that the
+final stage writes beside its database (gmap_slow.spef and gmap_fast.spef), and are estimated from
+placement for a database that has none. The report prints the least, mean and largest late arrival of
+the rising clock edge, and their spread, at the slow and the fast corner, for the flops (all of them,
+those behind a gmap_icg gate and the others), for the 20 macro clock pins, and for flops and macros
+together. The arrival at every sink goes to build/checks/clock/arrivals.txt.
 
 For every macro clock pin it lists the leaf buffer and the number of cells back to ``clk``. The report
 fails when any cell other than a buffer or an inverter, such as a gmap_icg gate, lies on that path,
@@ -250,16 +252,15 @@ because finding DR-5 of the Baboon-GMAP design review keeps the macros on ungate
 does not stand in the far-edge strip (finding DR-10). A port whose ``csb1`` is tied off is listed as
 unused and not judged.
 
-Outline and latency
-~~~~~~~~~~~~~~~~~~~
+Outline
+~~~~~~~
 
 The script adds the LEF areas of the cells in the synthesized netlist (build/gmap/synth/gmap.v) and of
 its macros, and divides the sum by the core area of the floorplan database
 (build/gmap/floorplan/gmap.odb), which it reads through OpenROAD. The core width over its height gives
-the aspect ratio. The latency is the ``FIGURE latency_cycles`` line of the workload run in
-build/signoff/gmap/bench/, and that run must have passed. Utilization and aspect ratio are held to the
-targets of the floorplan check in the Baboon-GMAP specification, and the latency to the limit in
-Results above. ``--database``, ``--netlist`` and ``--bench`` select other inputs.
+the aspect ratio. Both are held to the targets of the floorplan in the Baboon-GMAP specification.
+``--database`` and ``--netlist`` select other inputs. The latency is not measured here, because the
+sign-off command judges the bench's latency figure against its limit.
 
 Failures on bad inputs
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -288,5 +289,5 @@ Each script was run once on an input with a known fault and failed as shown.
        address gate of the boundary lookup
      - that pin reported as gated
    * - measure.py
-     - a copy of a workload log with the latency figure raised to 45
-     - latency missed
+     - a missing floorplan database
+     - the check fails and names the file

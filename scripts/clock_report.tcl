@@ -25,7 +25,7 @@ proc capture {command} {
 if {![file exists $database]} {
   fail "missing $database"
 }
-foreach {name value} [list BUILD_DIR $root/build/gmap STAGE_DIR $report_dir THREADS 4] {
+foreach {name value} [list BUILD_DIR $report_dir STAGE_DIR $report_dir THREADS 4] {
   if {![info exists ::env($name)]} {
     set ::env($name) $value
   }
@@ -39,9 +39,20 @@ set dbu [$block getDbUnitsPerMicron]
 # Read the flow's constraints without derates, so that the figures are the tree's own delays
 read_sdc $root/constraints/gmap_flow.sdc
 unset_timing_derate
-set_wire_parasitics
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# Read the extracted parasitics written beside a final database, else estimate them from placement
+set spef_base [file rootname $database]
+if {[file exists ${spef_base}_slow.spef] && [file exists ${spef_base}_fast.spef]} {
+  foreach corner {slow fast} {
+    puts "clock_report: reading ${spef_base}_$corner.spef"
+    read_spef -corner $corner ${spef_base}_$corner.spef
+  }
+} else {
+  puts "clock_report: wire parasitics estimated from placement"
+  set_wire_parasitics
+  estimate_parasitics -placement
+}
 
 # Collect flop clock pins, then the macro clock pins, which the timer counts as registers too
 set macros {}
@@ -62,6 +73,7 @@ foreach pin [get_pins -quiet [all_registers -edge_triggered -clock_pins]] {
   set name [get_full_name $pin]
   if {$name ni $macro_pins} {
     lappend register_pins $name
+    dict set register_iterms $name [sta::sta_to_db_pin $pin]
   }
 }
 set register_count [llength $register_pins]
@@ -94,27 +106,6 @@ foreach sink $sinks {
   puts $listing "$sink [join $values { }]"
 }
 close $listing
-
-# Report insertion delay and skew over each group of sinks
-proc summarize {corner label pins} {
-  set arrivals [dict get $::arrival $corner]
-  set ordered [lsort -real -index 1 [lmap pin $pins {list $pin [dict get $arrivals $pin]}]]
-  lassign [lindex $ordered 0] early_pin least
-  lassign [lindex $ordered end] late_pin most
-  set total 0.0
-  foreach item $ordered {
-    set total [expr {$total + [lindex $item 1]}]
-  }
-  puts [format "clock_report: %-4s %-22s %5d  %6.3f  %6.3f  %6.3f  %6.3f  %s .. %s" $corner $label [llength $pins] \
-    $least [expr {$total / [llength $pins]}] $most [expr {$most - $least}] $early_pin $late_pin]
-}
-
-puts "clock_report: corner group                   pins  min ns mean ns  max ns skew ns  earliest .. latest"
-foreach corner {slow fast} {
-  summarize $corner "registers" $register_pins
-  summarize $corner "macro clock pins" $macro_pins
-  summarize $corner "registers and macros" $sinks
-}
 
 # Trace a clock pin back to the clk port through the CLK pin of any gate, returning the cells on the way
 proc clock_path {iterm} {
@@ -153,6 +144,54 @@ proc clock_path {iterm} {
     set net [[lindex $inputs 0] getNet]
   }
   return [list "" $cells]
+}
+
+# Split the flops by whether a clock gate drives them
+set gated_pins {}
+set free_pins {}
+foreach pin $register_pins {
+  lassign [clock_path [dict get $register_iterms $pin]] source cells
+  if {$source ne "clk"} {
+    fail "$pin does not trace back to the clk port"
+  }
+  set gated 0
+  foreach cell $cells {
+    if {[string match *dlclkp* [[$cell getMaster] getName]]} {
+      set gated 1
+    }
+  }
+  if {$gated} {
+    lappend gated_pins $pin
+  } else {
+    lappend free_pins $pin
+  }
+}
+
+# Report insertion delay and skew over each group of sinks
+proc summarize {corner label pins} {
+  if {![llength $pins]} {
+    puts [format "clock_report: %-4s %-22s %5d" $corner $label 0]
+    return
+  }
+  set arrivals [dict get $::arrival $corner]
+  set ordered [lsort -real -index 1 [lmap pin $pins {list $pin [dict get $arrivals $pin]}]]
+  lassign [lindex $ordered 0] early_pin least
+  lassign [lindex $ordered end] late_pin most
+  set total 0.0
+  foreach item $ordered {
+    set total [expr {$total + [lindex $item 1]}]
+  }
+  puts [format "clock_report: %-4s %-22s %5d  %6.3f  %6.3f  %6.3f  %6.3f  %s .. %s" $corner $label [llength $pins] \
+    $least [expr {$total / [llength $pins]}] $most [expr {$most - $least}] $early_pin $late_pin]
+}
+
+puts "clock_report: corner group                   pins  min ns mean ns  max ns skew ns  earliest .. latest"
+foreach corner {slow fast} {
+  summarize $corner "registers" $register_pins
+  summarize $corner "gated registers" $gated_pins
+  summarize $corner "ungated registers" $free_pins
+  summarize $corner "macro clock pins" $macro_pins
+  summarize $corner "registers and macros" $sinks
 }
 
 # Judge the macro clock pins: no gate on the way, and clk1 fed from the far-edge strip

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Outline and latency targets"""
+"""Outline targets"""
 
 import argparse
 import os
@@ -15,7 +15,6 @@ UTILIZATION_TARGET = 46.0
 UTILIZATION_TOLERANCE = 1.0
 ASPECT_TARGET = 1.5
 ASPECT_TOLERANCE = 0.1
-LATENCY_LIMIT = 44
 
 
 def fail(message):
@@ -95,29 +94,12 @@ def core_box(database):
     return x0, y0, x1, y1
 
 
-def workload_latency(bench):
-    logs = sorted(path for path in bench.glob("*workload*") if path.is_file() and path.suffix == ".log")
-    if len(logs) != 1:
-        fail(f"expected one workload log in {bench}, found {len(logs)}")
-    lines = logs[0].read_text(errors="replace").splitlines()
-    print(f"measure: reading {logs[0]}")
-    verdicts = [line.strip() for line in lines if line.strip() in ("BENCH PASS", "BENCH FAIL")]
-    if verdicts != ["BENCH PASS"]:
-        fail(f"the workload run in {logs[0]} did not pass")
-    figures = [line.split() for line in lines if line.startswith("FIGURE latency_cycles")]
-    if len(figures) != 1 or len(figures[0]) != 3 or not figures[0][2].isdigit():
-        fail(f"no single readable FIGURE latency_cycles line in {logs[0]}")
-    return int(figures[0][2])
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--database", default=str(ROOT / "build" / "gmap" / "floorplan" / "gmap.odb"),
                         help="database whose core area the floorplan set")
     parser.add_argument("--netlist", default=str(ROOT / "build" / "gmap" / "synth" / "gmap.v"),
                         help="synthesized netlist")
-    parser.add_argument("--bench", default=str(ROOT / "build" / "signoff" / "gmap" / "bench"),
-                        help="folder of the bench logs that sign-off writes")
     arguments = parser.parse_args()
 
     # read cell and macro sizes
@@ -160,13 +142,6 @@ def main():
           f"{ASPECT_TARGET}:1 within {ASPECT_TOLERANCE}: {'ok' if passed else 'MISS'}")
     if not passed:
         misses.append("aspect ratio")
-
-    # judge the latency
-    latency = workload_latency(Path(arguments.bench))
-    passed = latency <= LATENCY_LIMIT
-    print(f"measure: port-to-port latency {latency} cycles, at most {LATENCY_LIMIT}: {'ok' if passed else 'MISS'}")
-    if not passed:
-        misses.append("latency")
 
     if misses:
         fail(f"missed {', '.join(misses)}")
