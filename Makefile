@@ -21,7 +21,7 @@ synth_INPUTS     := flow/config.tcl flow/synth.tcl $(RTL_FILES)
 floorplan_INPUTS := $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl $(BUILD)/synth/$(DESIGN).v
 place_INPUTS     := $(FLOW_COMMON) flow/place.tcl $(wildcard constraints/*.sdc) $(BUILD)/floorplan/$(DESIGN).odb
 
-.PHONY: all synth floorplan place early check-floorplan cases bench ci clean FORCE
+.PHONY: all synth floorplan place early check-floorplan cases bench ci checks signoff clean FORCE
 
 all: place
 
@@ -59,6 +59,9 @@ check-floorplan: $(BUILD)/place/$(DESIGN).odb
 early: $(BUILD)/place/$(DESIGN).odb
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $< 2>&1 | tee $(BUILD)/early.log
 
+# clock tree, routing, final database and GDS
+include flow/backend.mk
+
 # reference model and testbench
 cases:
 	python3 -m model.cases
@@ -69,6 +72,18 @@ bench:
 
 # the test command of the README
 ci: bench place early check-floorplan
+
+# the project's own checks on the final database
+checks: $(BUILD)/final/$(DESIGN).gds
+	python3 scripts/four_state.py
+	python3 scripts/scan_shift.py $(BUILD)/final/$(DESIGN).v
+	CLOCK_DB=$(BUILD)/final/$(DESIGN).odb $(OPENROAD) -no_init -exit scripts/clock_report.tcl
+	python3 scripts/measure.py
+
+# full sign-off from a clean checkout, outside CI
+signoff: $(BUILD)/final/$(DESIGN).gds
+	$(SIGNOFF) run signoff/$(DESIGN).toml 2>&1 | tee $(BUILD)/signoff.log
+	$(MAKE) checks
 
 clean:
 	rm -rf $(BUILD)

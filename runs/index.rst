@@ -53,3 +53,12 @@ A dash marks a figure that the stage does not give.
      - -
      - -
      - 2,593,752
+   * - r05 first routed database, sign-off
+     - SUBMIT
+     - routed, signed off in part
+     - +0.365
+     - 0
+     - +0.074
+     - 0
+     - 9 (npc.2), 39 antenna nets
+     - 2,582,562

@@ -8,9 +8,11 @@ synth = "build/gmap/synth/gmap.v"
 odb = "build/gmap/final/gmap.odb"
 gds = "build/gmap/final/gmap.gds"
 
-# table macros and their behavioural model
+# Table macros and their behavioural model. The LEF is the routing stage's copy of the kit's, with a gate area on
+# every input pin so that the antenna check sees the macro inputs.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/gmap/lib/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 # scan chains
@@ -69,6 +71,19 @@ reason = "The SRAM view limits these inputs to 0.04 ns, the end of its own slew 
 
 # Supply enters at both ends of every met5 strap, where the chip grid continues. The points follow the floorplan,
 # which writes them to power_sources.toml in its build folder.
+# reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous and clears only the two-stage reset synchronizer, whose output resets every other register synchronously"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the synchronizer so that the tester drives the reset directly, and shift holds it inactive"
+
 [power]
 sources.VDD = [
   ["met5", 1.00, 51.68], ["met5", 2820.18, 51.68],

@@ -1,0 +1,223 @@
+# Routing
+
+source [file join [file dirname [info script]] setup.tcl]
+set round [expr {[info exists ::env(ROUTE_ROUND)] ? $::env(ROUTE_ROUND) : "main"}]
+set hold_margin 0.1
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_gate_area 0.06
+
+# Copy a macro LEF with a gate area on every input pin
+proc antenna_lef {source target area} {
+  set in [open $source]
+  set text [read $in]
+  close $in
+  set count [regsub -all {(\n(\s*)DIRECTION INPUT ;)} $text "\\1\n\\2ANTENNAGATEAREA $area ;" text]
+  if {$count == 0} {
+    error "no input pin found in $source"
+  }
+  file mkdir [file dirname $target]
+  set out [open $target w]
+  puts -nonewline $out $text
+  close $out
+  puts "route: $count input pins of [file tail $source] given a gate area of $area um2"
+  return $target
+}
+
+# Extract both corners and time with the result
+proc extract_corners {stage_dir} {
+  define_process_corner -ext_model_index 0 X
+  foreach {corner rules} [list slow $::rc_rules_max fast $::rc_rules_min] {
+    extract_parasitics -ext_model_file $rules
+    write_spef $stage_dir/$corner.spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $stage_dir/$corner.spef
+  }
+}
+
+# Print the worst slack of each corner
+proc report_corners {stage} {
+  foreach corner {slow fast} {
+    puts [format "%s: %s corner, worst setup slack %.3f ns, worst hold slack %.3f ns" $stage $corner \
+      [expr {[sta::worst_slack_scene $corner max] * 1e9}] [expr {[sta::worst_slack_scene $corner min] * 1e9}]]
+  }
+  report_tns -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+if {$round eq "main"} {
+  load_design $build_dir/cts/$design.odb
+} else {
+  load_design $stage_dir/${design}_routed.odb
+}
+set ::clock_tree_built 1
+read_sdc $flow_dir/../constraints/gmap_flow.sdc
+set_wire_parasitics
+set_dont_use $dont_use
+set_dont_use sky130_fd_sc_hd__and2_0
+set block [ord::get_db_block]
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# Give the SRAM inputs the gate area of the LEF copy that sign-off reads. The kit's LEF has none, so a long net into a
+# macro would pass the antenna check here and still break the rule in the GDS.
+set sram_antenna_lef [antenna_lef $sram_lef $build_dir/lib/[file tail $sram_lef] $antenna_gate_area]
+foreach mterm [[[ord::get_db] findMaster $sram_master] getMTerms] {
+  if {[$mterm getIoType] eq "INPUT" && ![$mterm hasDefaultAntennaModel]} {
+    [$mterm createDefaultAntennaModel] addGateAreaEntry $antenna_gate_area
+  }
+}
+
+# Keep met1 and met2 for pin access, since the street is dense with cells and the macro edges are crowded with pins.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+
+if {$round eq "main"} {
+
+  # global route
+  global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
+  estimate_parasitics -global_routing
+  report_corners "route: global route"
+
+  # Repair on the global routes with 20% of slew and capacitance in hand, since the detailed routes come out longer.
+  global_route -start_incremental
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin $setup_margin -sequence $repair_moves
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  check_placement
+  global_route -end_incremental -congestion_report_file $stage_dir/congestion_repaired.rpt
+  global_connect
+  estimate_parasitics -global_routing
+  report_corners "route: repaired global route"
+
+  # repair antennas on the global routes
+  repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+  check_antennas -report_file $stage_dir/antenna_global.rpt
+  global_connect
+
+  # detailed route
+  detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+
+  # repair the antennas that the detailed routes still break
+  for {set pass 1} {$pass <= 3 && [check_antennas] > 0} {incr pass} {
+    repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+    global_connect
+    detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+  }
+  check_antennas -report_file $stage_dir/antenna.rpt
+
+  # Write the database before extraction, which drops the router's patches.
+  write_db $stage_dir/${design}_routed.odb
+  extract_corners $stage_dir
+  report_corners "route: detailed route"
+  finish_stage route
+
+} else {
+
+  # time the routed database with its extracted parasitics
+  foreach corner {slow fast} {
+    read_spef -corner $corner $stage_dir/$corner.spef
+  }
+  report_corners "route: before repair"
+
+  # Judge setup on the clock group alone. The flow's 1.5 ns reserve on the two paths that the planned change lengthens
+  # is a max_delay bound that sizing cannot meet, and sign-off times those paths against the full period.
+  set clock_paths [find_timing_paths -path_group clk -path_delay max -sort_by_slack -group_path_count 1]
+  set setup_slack [expr {[llength $clock_paths] ? [get_property [lindex $clock_paths 0] slack] : 0.0}]
+  set hold_slack [expr {[sta::worst_slack_scene fast min] * 1e9}]
+  set slew_misses [sta::max_slew_violation_count]
+  set capacitance_misses [sta::max_capacitance_violation_count]
+  set antenna_nets [check_antennas]
+  puts [format "route: clock group setup %.3f ns, hold %.3f ns, %d slew and %d capacitance misses, %d antenna nets" \
+    $setup_slack $hold_slack $slew_misses $capacitance_misses $antenna_nets]
+
+  if {$slew_misses + $capacitance_misses + $antenna_nets == 0 && $setup_slack >= 0 && $hold_slack >= 0} {
+    puts "route: nothing left to repair"
+    write_db $stage_dir/$design.odb
+    finish_stage route
+    exit
+  }
+
+  # Record every cell's master and place, so that the wires of changed cells can be found
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  # repair against the extracted parasitics
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin -sequence $repair_moves
+  repair_timing -hold -hold_margin $hold_margin
+
+  # legalize with every unchanged cell locked
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  global_connect
+
+  # Take the wires off every net of a cell that repair added, resized or moved
+  proc unroute_nets {nets} {
+    foreach net $nets {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set touched [[$iterm getNet] getName] [$iterm getNet]
+      }
+    }
+  }
+  unroute_nets [dict values $touched]
+  puts "route: [dict size $touched] nets to route again"
+  global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt
+  global_connect
+
+  # Route the changed nets. The router can stop with DRT-1231 on a pin without an access point on a net that repair did
+  # not touch. The wires of that net then come off too, and the router runs again.
+  for {set attempt 1} {1} {incr attempt} {
+    set router_log $stage_dir/router_repair_$attempt.log
+    if {![catch {tee -file $router_log [list detailed_route -output_drc $stage_dir/drc_repair.rpt -verbose 1]} message]} break
+    set in [open $router_log]
+    set blocked [regexp -all -inline {Pin (\S+) does not have access point} [read $in]]
+    close $in
+    if {![llength $blocked] || $attempt == 3} {
+      error $message
+    }
+    foreach {- pin} $blocked {
+      unroute_nets [list [[sta::sta_to_db_pin [get_pins [string map {\\ {}} $pin]]] getNet]]
+      puts "route: $pin has no access point, its net goes back to the router"
+    }
+  }
+
+  # repair the antennas left
+  for {set pass 1} {$pass <= 3 && [check_antennas] > 0} {incr pass} {
+    repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+    global_connect
+    detailed_route -output_drc $stage_dir/drc_repair.rpt -verbose 1
+  }
+  check_antennas -report_file $stage_dir/antenna_repair.rpt
+
+  write_db $stage_dir/$design.odb
+  extract_corners $stage_dir
+  report_corners "route: after repair"
+  finish_stage route
+}

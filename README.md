@@ -11,37 +11,48 @@ settings arrive as CRC-checked packets in vertical blanking.
 
 ## Targets and results
 
-Figures come from commit 24466f4 and the runs named, at SAMPLE_BITS 12. Figures before routing use
-estimated wire parasitics. Macro timing rests on the SRAM's typical-only Liberty with a 10% derate,
-so every macro path figure is an estimate.
+Figures come from the runs named, at SAMPLE_BITS 12, on the commit that adds each run record (runs/).
+Placement figures use estimated wire parasitics, and routed figures are the sign-off command's own,
+from parasitics extracted afresh. Macro timing rests on the SRAM's typical-only Liberty with a 10%
+derate, so every macro path figure is an estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 11.111 ns (90 MHz) at ss_100C_1v60, 0.33 ns setup uncertainty, 5% OCV | worst setup slack -0.017 ns at placement, against a flow bound that keeps 1.5 ns on the two rounding paths; +0.053 ns without it | runs r04, r03 |
+| Clock | 11.111 ns (90 MHz) at ss_100C_1v60, 0.33 ns setup uncertainty, 5% OCV | setup slack +0.365 ns at ss in mode func, every corner and mode positive | run r05, `signoff run` |
+| Hold | at ff_n40C_1v95, 50 ps uncertainty | +0.074 ns | run r05 |
+| Scan shift | 25 MHz, eight chains | +18.68 ns setup, +0.074 ns hold; 8 chains of 665 or 666 flops shift clean | run r05, scripts/scan_shift.py |
 | Throughput | one pixel per cycle, no stall | 1.0 pixel per cycle in the workload run | bench, `bench_pixels_per_cycle` |
 | Latency | constant, at most 44 cycles | 43 cycles in every run | bench, `bench_latency_cycles` |
-| Size | about 38,000 placed cells, ceiling 76,000 | 63,728 synthesized, 75,014 placed (no taps) | runs r01, r03 |
-| Starting utilization | 46% | 45.9% | run r03, `make check-floorplan` |
+| Size | about 38,000 placed cells, ceiling 76,000 | 63,728 synthesized, 80,996 placed after routing | runs r01, r05 |
+| Starting utilization | 46% | 45.9% | run r03, scripts/measure.py |
 | Outline | about 1.5:1, long side west to east | 2,799.1 by 1,868.6 µm core, 1.50:1 | run r03 |
+| Routing layers | signals on met1 to met4, met5 power only | met5 carries no signal wire | run r05 |
 | Rounding reserve | 1.5 ns on hue to boundary address and on the interpolator output | 5.2 ns and 1.48 ns at placement | run r04 |
 | Accuracy (DR-1) | grey ramp of PQ codes 0 to 1,000 monotonic, within two codes | monotonic, worst 2 codes | bench run ramp, `python3 -m model.accuracy` |
 | Coverage | 90% of lines and branches | 100% of lines, 95.6% of branches | `make bench` |
 | Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 18 of 20 | `make bench` |
-| Hold | at ff_n40C_1v95, 50 ps uncertainty | not measured yet (clock tree not signed off) | |
+| DRC, LVS | clean | LVS clean, 9 npc.2 markers | run r05 |
+| Antennas | clean | 39 nets over the ratio | run r05 |
+| Clock-pin slew | 150 ps at typical | 269 ps on 64 of 5,328 pins | run r05 |
 | Static IR drop | at most 3% per rail, SRAMs at 5 mW | not measured yet | |
-| DRC, LVS, antennas | clean | not measured yet | |
 
 ## Status
 
 Closed: the specification, interface and review documents, the bit-exact reference model, the full
-RTL at SAMPLE_BITS 12, the self-checking testbench with ten runs, and the flow through placement on
-the designed floorplan, which meets the period at the slow corner with estimated parasitics.
+RTL at SAMPLE_BITS 12, the self-checking testbench with ten runs, coverage and mutants, the flow
+through placement on the designed floorplan, and CI (`make ci`, about 23 minutes from a clean
+checkout).
 
-Open: scan stitching, the clock tree, routing, the GDS and the full sign-off run, which come next.
-Nothing is signed off yet. The design is one flat level, so flat timing across a hierarchy does not
+Open: the block is not signed off. The first routed database (run r05) meets setup and hold at every
+corner in both modes and passes LVS, but antenna, DRC, clock-pin slew and electrical items fail, and
+gate simulation of the final netlist, equivalence, power and IR drop have not run on it. Each open item
+stands in signoff/pending with its figure. `make signoff` has not yet run from a clean checkout. RTL
+freeze has not been declared. The design is one flat level, so flat timing across a hierarchy does not
 apply. At 12 bits the worst colour error over random in-gamut colours is 2.1 to 3.0 dE_ITP, and the
 compressor leaves colours more than four times beyond the boundary outside it (see the specification's
 Accuracy section).
+
+![Routed layout](runs/images/route.png)
 
 ## Using the repository
 
@@ -61,7 +72,10 @@ The test command, which CI runs through `.ci/run`, is:
 | `make synth`, `floorplan`, `place` | the flow stages, each saving its database under build/gmap/ |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
-| `make ci` | all of the above, as CI runs it |
+| `make ci` | bench, placement, early sign-off and floorplan check, as CI runs it |
+| `make cts`, `route`, `final`, `gds` | the back-end stages and the GDS |
+| `make checks` | the project's own checks on the final database |
+| `make signoff` | the whole flow to GDS, `signoff run` and the own checks, for hours, outside CI |
 
 build/ may be a link to a folder outside the checkout. A stage reruns only when the content of its
 inputs changes.
