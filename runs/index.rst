@@ -54,7 +54,7 @@ A dash marks a figure that the stage does not give.
      - -
      - 2,593,752
    * - r05 first routed database, sign-off
-     - SUBMIT
+     - 81e4587
      - routed, signed off in part
      - +0.365
      - 0
