@@ -274,7 +274,7 @@ Each script was run once on an input with a known fault and failed as shown.
      - Bad input
      - Result
    * - four_state.py
-     - ``--bad``, which takes gmap_packet from tests/cases/four_state_bad/, a copy whose
+     - ``--bad``, which simulates a copy of gmap_packet, written under build/, whose
        ``status_applied`` register has no reset
      - ``out_status_applied`` unknown in 843 of 852 judged cycles
    * - scan_shift.py

@@ -12,7 +12,6 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[1]
 BENCH = ROOT / "tests" / "four_state" / "gmap_four_state_tb.v"
 MACRO_MODEL = ROOT / "tb" / "sky130_sram_1kbyte_1rw1r_32x256_8.v"
-BAD_RTL = ROOT / "tests" / "cases" / "four_state_bad"
 BUILD = ROOT / "build" / "checks" / "four_state"
 
 
@@ -40,7 +39,7 @@ def main():
                         help="stimulus file, one 48-bit word a cycle")
     parser.add_argument("--lines", type=int, default=800, help="stimulus lines to apply after the bench's reset")
     parser.add_argument("--bad", action="store_true",
-                        help="replace RTL modules by their copies in tests/cases/four_state_bad")
+                        help="simulate a copy of gmap_packet whose status_applied register has lost its reset")
     parser.add_argument("--timeout", type=int, default=300, help="seconds for each tool")
     arguments = parser.parse_args()
 
@@ -48,12 +47,16 @@ def main():
     design = json.loads((ROOT / "design.json").read_text())
     sources = [ROOT / name for name in design["files"]]
     if arguments.bad:
-        replaced = {path.name: path for path in sorted(BAD_RTL.glob("*.v"))}
-        if not replaced:
-            fail(f"no modules in {BAD_RTL}")
-        sources = [replaced.get(path.name, path) for path in sources]
-        for name in replaced:
-            print(f"four_state: {name} taken from {BAD_RTL.relative_to(ROOT)}")
+        original = ROOT / "rtl" / "gmap_packet.v"
+        text = original.read_text()
+        reset_line = "      status_applied <= 8'd0;\n"
+        if text.count(reset_line) != 1:
+            fail(f"cannot find the reset of status_applied in {original}")
+        BUILD.mkdir(parents=True, exist_ok=True)
+        broken = BUILD / "gmap_packet.v"
+        broken.write_text(text.replace(reset_line, ""))
+        sources = [broken if path == original else path for path in sources]
+        print(f"four_state: gmap_packet.v without the reset of status_applied, in {broken.relative_to(ROOT)}")
     cells = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "sky130A" / "libs.ref" / "sky130_fd_sc_hd" / "verilog"
     cell_models = [cells / "primitives.v", cells / "sky130_fd_sc_hd.v"]
     stimulus = Path(arguments.stim)
