@@ -18,11 +18,12 @@ if {$::env(IMAGE_SIGNALS)} {
 }
 lappend options [list "Instances/Physical/Fill cell" false]
 
-# write it at about 1,200 pixels across
+# write it at the width asked, 1,200 pixels by default
 set width [expr {[[$block getDieArea] dx] / double($dbu)}]
+set pixels [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1200}]
 set display {}
 foreach option $options {
   lappend display -display_option $option
 }
-save_image -resolution [expr {$width / 1200.0}] {*}$display $::env(IMAGE_PNG)
+save_image -resolution [expr {$width / double($pixels)}] {*}$display $::env(IMAGE_PNG)
 puts "image: $::env(IMAGE_PNG)"

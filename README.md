@@ -7,7 +7,7 @@ in the ICtCp space. It is one flat sky130hd block with ten sky130_sram_1kbyte_1r
 hold the curve and boundary tables, one clock at 90 MHz and a constant latency of 43 cycles. Tables and
 settings arrive as CRC-checked packets in vertical blanking.
 
-![Placed layout](runs/images/place.png)
+![Routed layout of run r05: ten table macros in two rows, logic in the street between them](runs/images/route_small.png)
 
 ## Targets and results
 
@@ -51,8 +51,6 @@ freeze has not been declared. The design is one flat level, so flat timing acros
 apply. At 12 bits the worst colour error over random in-gamut colours is 2.1 to 3.0 dE_ITP, and the
 compressor leaves colours more than four times beyond the boundary outside it (see the specification's
 Accuracy section).
-
-![Routed layout](runs/images/route.png)
 
 ## Using the repository
 
