@@ -52,9 +52,14 @@ $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha256
 	@echo "place: openroad, log in $(@D)/place.log"
 	@STAGE_DIR=$(@D) $(OPENROAD) -no_init -exit flow/place.tcl 2>&1 | tee $(@D)/place.log | grep --line-buffered "^place:\|^check:\|^worst\|^tns\|^Design area\|^Error\|ERROR"
 
+# Stitch the chains on a copy of the placed database, so that the floorplan check can count them.
+$(BUILD)/scan_check/$(DESIGN).odb: $(BUILD)/place/$(DESIGN).odb flow/scan.tcl flow/scan_check.tcl
+	@mkdir -p $(@D)
+	@STAGE_DIR=$(@D) $(OPENROAD) -no_init -exit flow/scan_check.tcl 2>&1 | tee $(@D)/scan_check.log | grep --line-buffered "^scan\|ERROR"
+
 # checks on the placed design
-check-floorplan: $(BUILD)/place/$(DESIGN).odb
-	@$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log | grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components"
+check-floorplan: $(BUILD)/scan_check/$(DESIGN).odb
+	@PLACED_DB=$< $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log | grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components"
 
 early: $(BUILD)/place/$(DESIGN).odb
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $< 2>&1 | tee $(BUILD)/early.log

@@ -294,15 +294,28 @@ foreach inst [$block getInsts] {
 }
 judge scan_flops [expr {$plain == 0 && $scan > 0}] "$scan scan flops, $plain plain flops"
 
-# count stitched chains
+# count stitched chains, following the buffers that drive each chain's first flop
 set starts 0
 foreach bterm [$block getBTerms] {
   if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SCD"} {
-      incr starts
-      break
+  set net [$bterm getNet]
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        incr starts
+        set next "NULL"
+        break
+      }
+      if {[$iterm isInputSignal] && [string match *buf* [[[$iterm getInst] getMaster] getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal]} {
+            set next [$output getNet]
+          }
+        }
+      }
     }
+    set net $next
   }
 }
 if {$starts == 0} {

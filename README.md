@@ -68,7 +68,7 @@ The test command, which CI runs through `.ci/run`, is:
 | `make cases` | writes the case files in tests/cases/ from the reference model |
 | `make bench` | `signoff run signoff/gmap.toml --only lock,design,bench,coverage,mutants` |
 | `make synth`, `floorplan`, `place` | the flow stages, each saving its database under build/gmap/ |
-| `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make check-floorplan` | stitches the chains on a copy of the placed database and holds it to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 | `make ci` | bench, placement, early sign-off and floorplan check, as CI runs it |
 | `make cts`, `route`, `final`, `gds` | the back-end stages and the GDS |
