@@ -148,7 +148,7 @@ if {$round eq "main"} {
 
   # repair against the extracted parasitics
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $setup_margin -sequence $repair_moves
   repair_timing -hold -hold_margin $hold_margin
 

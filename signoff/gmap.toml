@@ -3,6 +3,9 @@
 include = "signoff/gmap.limits.toml"
 design = "design.json"
 
+# The flat layout holds about 80,000 cells and ten macros, so every tool gets three times its usual time.
+patience = 3
+
 [files]
 synth = "build/gmap/synth/gmap.v"
 odb = "build/gmap/final/gmap.odb"
