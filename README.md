@@ -40,7 +40,7 @@ derate, so every macro path figure is an estimate.
 
 Closed: the specification, interface and review documents, the bit-exact reference model, the full
 RTL at SAMPLE_BITS 12, the self-checking testbench with ten runs, coverage and mutants, the flow
-through placement on the designed floorplan, and CI (`make ci`, about 23 minutes from a clean
+through placement on the designed floorplan, and CI (`make ci`, 24 minutes from a clean
 checkout).
 
 Open: the block is not signed off. The first routed database (run r05) meets setup and hold at every
