@@ -245,9 +245,47 @@ set pad_delay [mean $steps]
 foreach driver $drivers lateness $second {
   add_pads $driver [expr {max(0, round($lateness / $pad_delay))}]
 }
-set final [group_lateness $drivers $target]
-puts [format "cts: pad cell %.3f ns, groups from %.3f ns early to %.3f ns late against %.3f ns" $pad_delay \
-  [tcl::mathfunc::max {*}$final] [expr {-[tcl::mathfunc::min {*}$final]}] $target]
+
+# Clock pins of the registers below a net, through buffers
+proc register_pins {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] in $::scan_masters} {
+      lappend found $iterm
+    } elseif {[$inst findITerm X] ne "NULL" && [[$inst findITerm X] getNet] ne "NULL"} {
+      lappend found {*}[register_pins [[$inst findITerm X] getNet]]
+    }
+  }
+  return $found
+}
+
+# Pad the clock input of every gate whose registers still arrive early, so that the registers at the ports stay near
+# the mean arrival too.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+    set pins [register_pins [[$inst findITerm GCLK] getNet]]
+    if {[llength $pins]} {
+      lappend gates [list $inst $pins]
+    }
+  }
+}
+set gate_pads 0
+estimate_parasitics -placement
+foreach gate $gates {
+  lassign $gate inst pins
+  set count [expr {round(($target - [mean [lmap pin $pins {clock_arrival $pin}]]) / $pad_delay)}]
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell $pad_cell -load_pins [list "[string map {\\ {}} [$inst getName]]/CLK"] \
+      -location [lmap value [$inst getLocation] {expr {$value / $dbu}}] -buffer_name clock_pad_cell -net_name clock_pad_net
+    incr gate_pads
+  }
+}
+set final [group_lateness [concat $drivers [lmap gate $gates {list [lindex $gate 0] [lindex $gate 1] 0 0}]] $target]
+puts [format "cts: pad cell %.3f ns, %d more in front of clock gates, groups from %.3f ns early to %.3f ns late against %.3f ns" \
+  $pad_delay $gate_pads [tcl::mathfunc::max {*}$final] [expr {-[tcl::mathfunc::min {*}$final]}] $target]
 global_connect
 detailed_placement
 puts "cts: [llength $drivers] ungated leaf groups delayed with [llength $drivers] drivers and $pads pad cells"

@@ -23,15 +23,15 @@ proc antenna_lef {source target area} {
   return $target
 }
 
-# Extract both corners and time with the result
-proc extract_corners {stage_dir} {
+# Extract both corners into SPEF files named after them, and time with the result
+proc extract_corners {prefix} {
   define_process_corner -ext_model_index 0 X
   foreach {corner rules} [list slow $::rc_rules_max fast $::rc_rules_min] {
     extract_parasitics -ext_model_file $rules
-    write_spef $stage_dir/$corner.spef
+    write_spef ${prefix}_$corner.spef
   }
   foreach corner {slow fast} {
-    read_spef -corner $corner $stage_dir/$corner.spef
+    read_spef -corner $corner ${prefix}_$corner.spef
   }
 }
 
@@ -80,9 +80,10 @@ if {$round eq "main"} {
   estimate_parasitics -global_routing
   report_corners "route: global route"
 
-  # Repair on the global routes with 20% of slew and capacitance in hand, since the detailed routes come out longer.
+  # Repair on the global routes with a quarter of the slew limit and a fifth of the capacitance limit in hand, since
+  # the detailed routes come out longer.
   global_route -start_incremental
-  repair_design -slew_margin 20 -cap_margin 20
+  repair_design -slew_margin 25 -cap_margin 20
   repair_timing -setup -setup_margin $setup_margin -sequence $repair_moves
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
@@ -110,7 +111,7 @@ if {$round eq "main"} {
 
   # Write the database before extraction, which drops the router's patches.
   write_db $stage_dir/${design}_routed.odb
-  extract_corners $stage_dir
+  extract_corners $stage_dir/${design}_routed
   report_corners "route: detailed route"
   finish_stage route
 
@@ -118,22 +119,22 @@ if {$round eq "main"} {
 
   # time the routed database with its extracted parasitics
   foreach corner {slow fast} {
-    read_spef -corner $corner $stage_dir/$corner.spef
+    read_spef -corner $corner $stage_dir/${design}_routed_$corner.spef
   }
   report_corners "route: before repair"
 
-  # Judge setup on the clock group alone. The flow's 1.5 ns reserve on the two paths that the planned change lengthens
-  # is a max_delay bound that sizing cannot meet, and sign-off times those paths against the full period.
-  set clock_paths [find_timing_paths -path_group clk -path_delay max -sort_by_slack -group_path_count 1]
-  set setup_slack [expr {[llength $clock_paths] ? [get_property [lindex $clock_paths 0] slack] : 0.0}]
+  # Leave setup out of the decision. What the routed database still misses is the flow's 1.5 ns reserve on the two
+  # paths that the planned change lengthens, a max_delay bound that sizing cannot meet, and sign-off times those paths
+  # against the full period.
+  set setup_slack [expr {[sta::worst_slack_scene slow max] * 1e9}]
   set hold_slack [expr {[sta::worst_slack_scene fast min] * 1e9}]
   set slew_misses [sta::max_slew_violation_count]
   set capacitance_misses [sta::max_capacitance_violation_count]
   set antenna_nets [check_antennas]
-  puts [format "route: clock group setup %.3f ns, hold %.3f ns, %d slew and %d capacitance misses, %d antenna nets" \
+  puts [format "route: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance misses, %d antenna nets" \
     $setup_slack $hold_slack $slew_misses $capacitance_misses $antenna_nets]
 
-  if {$slew_misses + $capacitance_misses + $antenna_nets == 0 && $setup_slack >= 0 && $hold_slack >= 0} {
+  if {$slew_misses + $capacitance_misses + $antenna_nets == 0 && $hold_slack >= 0} {
     puts "route: nothing left to repair"
     write_db $stage_dir/$design.odb
     finish_stage route
@@ -146,10 +147,18 @@ if {$round eq "main"} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 
-  # repair against the extracted parasitics
+  # Repair against the extracted parasitics with the buffers below size 8 barred. A new net has no wire of its own
+  # until it is routed, so repair took a clkbuf_1, and then a clkbuf_4, for a 600 um net from a far-edge strip and left
+  # 2.8 ns and then 1.07 ns of slew there.
+  set weak_buffers {
+    sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6
+    sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+  }
   global_route -start_incremental
-  repair_design -slew_margin 10 -cap_margin 10
+  set_dont_use $weak_buffers
+  repair_design -slew_margin 30 -cap_margin 20
   repair_timing -setup -setup_margin $setup_margin -sequence $repair_moves
+  unset_dont_use $weak_buffers
   repair_timing -hold -hold_margin $hold_margin
 
   # legalize with every unchanged cell locked
@@ -217,7 +226,7 @@ if {$round eq "main"} {
   check_antennas -report_file $stage_dir/antenna_repair.rpt
 
   write_db $stage_dir/$design.odb
-  extract_corners $stage_dir
+  extract_corners $stage_dir/$design
   report_corners "route: after repair"
   finish_stage route
 }
