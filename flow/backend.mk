@@ -43,3 +43,15 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb scripts/stream_gds.py
 	@echo "gds: klayout, log in $(@D)/gds.log"
 	@$(KLAYOUT) -b -r scripts/stream_gds.py -rd tech=$(PLATFORM_DIR)/sky130hd.lyt -rd def=$(@D)/$(DESIGN).def \
 	  -rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_FILES)" -rd top=$(DESIGN) -rd out=$@ 2>&1 | tee $(@D)/gds.log | grep --line-buffered "^stream_gds:"
+
+# Pictures for the run records: the routed layout with its signal metal, and the static IR drop of both rails
+IMAGE_WIDTH ?= 1280
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+
+.PHONY: images
+
+images: $(BUILD)/final/$(DESIGN).odb
+	@mkdir -p $(BUILD)/images
+	@STAGE_DIR=$(BUILD)/images IMAGE_DB=$< IMAGE_PNG=$(BUILD)/images/layout_$(IMAGE_WIDTH).png IMAGE_SIGNALS=1 \
+	  IMAGE_WIDTH=$(IMAGE_WIDTH) $(OPENROAD) -no_init -exit scripts/layout_image.tcl > $(BUILD)/images/layout.log 2>&1
+	python3 scripts/drop_map.py $(SIGNOFF_OUT)/ir $(BUILD)/images/drop.png

@@ -62,3 +62,12 @@ A dash marks a figure that the stage does not give.
      - 0
      - 9 (npc.2), 39 antenna nets
      - 2,582,562
+   * - r06 full sign-off of the final database
+     - ad3e839
+     - GDS, signed off but for rtl
+     - +0.202
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 2,608,115

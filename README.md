@@ -7,7 +7,7 @@ in the ICtCp space. It is one flat sky130hd block with ten sky130_sram_1kbyte_1r
 hold the curve and boundary tables, one clock at 90 MHz and a constant latency of 43 cycles. Tables and
 settings arrive as CRC-checked packets in vertical blanking.
 
-![Routed layout of run r05: ten table macros in two rows, logic in the street between them](runs/images/route_small.png)
+![Routed layout of run r06: ten table macros in two rows, logic in the street between them](runs/images/route_small.png)
 
 ## Targets and results
 
@@ -18,39 +18,42 @@ derate, so every macro path figure is an estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 11.111 ns (90 MHz) at ss_100C_1v60, 0.33 ns setup uncertainty, 5% OCV | setup slack +0.365 ns at ss in mode func, every corner and mode positive | run r05, `signoff run` |
-| Hold | at ff_n40C_1v95, 50 ps uncertainty | +0.074 ns | run r05 |
-| Scan shift | 25 MHz, eight chains | +18.68 ns setup, +0.074 ns hold; 8 chains of 665 or 666 flops shift clean | run r05, scripts/scan_shift.py |
+| Clock | 11.111 ns (90 MHz) at ss_100C_1v60, 0.33 ns setup uncertainty, 5% OCV | setup slack +0.202 ns at ss in mode func, every corner and mode positive | run r06, `signoff run` |
+| Hold | at ff_n40C_1v95, 50 ps uncertainty | +0.099 ns | run r06 |
+| Scan shift | 25 MHz, eight chains | every corner positive in mode shift; 8 chains of 665 or 666 flops shift clean on the final netlist | run r06, scripts/scan_shift.py |
 | Throughput | one pixel per cycle, no stall | 1.0 pixel per cycle in the workload run | bench, `bench_pixels_per_cycle` |
 | Latency | constant, at most 44 cycles | 43 cycles in every run | bench, `bench_latency_cycles` |
-| Size | about 38,000 placed cells, ceiling 76,000 | 63,728 synthesized, 80,996 placed after routing | runs r01, r05 |
+| Size | about 38,000 placed cells, ceiling 76,000 | 63,727 synthesized, 81,325 placed after routing | runs r01, r06 |
 | Starting utilization | 46% | 45.9% | run r03, scripts/measure.py |
 | Outline | about 1.5:1, long side west to east | 2,799.1 by 1,868.6 µm core, 1.50:1 | run r03 |
-| Routing layers | signals on met1 to met4, met5 power only | met5 carries no signal wire | run r05 |
+| Routing layers | signals on met1 to met4, met5 power only | met5 carries no signal wire | run r06 |
 | Rounding reserve | 1.5 ns on hue to boundary address and on the interpolator output | 5.2 ns and 1.48 ns at placement | run r04 |
 | Accuracy (DR-1) | grey ramp of PQ codes 0 to 1,000 monotonic, within two codes | monotonic, worst 2 codes | bench run ramp, `python3 -m model.accuracy` |
 | Coverage | 90% of lines and branches | 100% of lines, 95.6% of branches | `make bench` |
 | Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 18 of 20 | `make bench` |
-| DRC, LVS | clean | LVS clean, 9 npc.2 markers | run r05 |
-| Antennas | clean | 39 nets over the ratio | run r05 |
-| Clock-pin slew | 150 ps at typical | 269 ps on 64 of 5,328 pins | run r05 |
-| Static IR drop | at most 3% per rail, SRAMs at 5 mW | not measured yet | |
+| DRC, LVS | clean | clean (density not checked) | run r06 |
+| Antennas | clean | clean | run r06 |
+| Slew, capacitance | 0.75 ns and the cells' limits | no miss | run r06 |
+| Clock-pin slew | 150 ps at typical | no pin over | run r06 |
+| Clock skew, insertion | reported | 0.54 ns over registers at ss (0.71 ns with macro pins), insertion 4.13 ns at ss and 1.52 ns at ff | run r06, scripts/clock_report.tcl |
+| Power | reported | 149.9 mW in the workload run, estimate | run r06 |
+| Static IR drop | at most 3% per rail, SRAMs at 5 mW | 0.67% on VDD, 0.70% on VSS, estimate | run r06 |
+| Register-by-register match with the RTL | match | 51 registers differ, open | run r06 |
 
 ## Status
 
 Closed: the specification, interface and review documents, the bit-exact reference model, the full
-RTL at SAMPLE_BITS 12, the self-checking testbench with ten runs, coverage and mutants, the flow
-through placement on the designed floorplan, and CI (`make ci`, 24 minutes from a clean
-checkout).
+RTL at SAMPLE_BITS 12, the self-checking testbench with ten runs, coverage and mutants in CI, and the
+whole flow from synthesis to GDS. CI (`make ci`) took 24 minutes from a clean checkout.
 
-Open: the block is not signed off. The first routed database (run r05) meets setup and hold at every
-corner in both modes and passes LVS, but antenna, DRC, clock-pin slew and electrical items fail, and
-gate simulation of the final netlist, equivalence, power and IR drop have not run on it. Each open item
-stands in signoff/pending with its figure. `make signoff` has not yet run from a clean checkout. RTL
-freeze has not been declared. The design is one flat level, so flat timing across a hierarchy does not
-apply. At 12 bits the worst colour error over random in-gamut colours is 2.1 to 3.0 dE_ITP, and the
-compressor leaves colours more than four times beyond the boundary outside it (see the specification's
-Accuracy section).
+Open: the block is not signed off. Run r06 (commit ad3e839, `signoff run` on the final database)
+passes every item but one. Timing at every corner in both modes, DRC, LVS, antennas, electrical and
+clock items, gate simulation of the final netlist, equivalence with the synthesized netlist, power and
+IR drop all pass. The rtl item finds 51 registers whose next states differ from the RTL, and it stands
+in signoff/pending while its cause is traced. RTL freeze has not been declared. The design is one flat
+level, so flat timing across a hierarchy does not apply. At 12 bits the worst colour error over random
+in-gamut colours is 2.1 to 3.0 dE_ITP, and the compressor leaves colours more than four times beyond
+the boundary outside it (see the specification's Accuracy section).
 
 ## Using the repository
 
@@ -74,6 +77,7 @@ The test command, which CI runs through `.ci/run`, is:
 | `make cts`, `route`, `final`, `gds` | the back-end stages and the GDS |
 | `make checks` | the project's own checks on the final database |
 | `make signoff` | the whole flow to GDS, `signoff run` and the own checks, for hours, outside CI |
+| `make images` | the layout picture and the IR drop map for a run record, from the final database and sign-off's reports |
 
 build/ may be a link to a folder outside the checkout. A stage reruns only when the content of its
 inputs changes.
