@@ -40,6 +40,10 @@ set abc_load 0.005
 # floorplan
 set utilization 0.46
 set aspect_ratio 1.5
+
+# Hold the core at the outline that 46% utilization gave at RTL freeze (run r03), so that the supply points of the
+# sign-off configuration stay on the met5 strap ends. An empty value sizes the core from the cells again.
+set core_outline {2799.10 1868.64}
 set channel_min 60.0
 set strip_height 50.0
 set core_margin 10.0

@@ -54,6 +54,10 @@ if {$core_width < $least_width} {
 }
 set core_width [snap $core_width $site_width up]
 set core_height [snap $core_height $row_height up]
+if {[llength $core_outline]} {
+  lassign $core_outline core_width core_height
+  puts [format "floorplan: frozen outline, %.1f%% utilization" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+}
 set channel [expr {($core_width - $column_count * $macro_width) / ($column_count + 1)}]
 puts [format "floorplan: core %.2f x %.2f um (%.2f:1), channels %.2f um" $core_width $core_height [expr {$core_width / $core_height}] $channel]
 
