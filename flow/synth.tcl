@@ -19,9 +19,11 @@ hierarchy -check -top $design
 yosys rename -top $design
 
 # Mark each register's own wire before flattening. Flattening makes a register output an alias of every port it
-# feeds, and the mark lets the register's RTL name win over those aliases.
+# feeds, and the mark lets the register's RTL name win over those aliases. The mark is two attributes, because a kept
+# adder net (group_generate) that becomes an alias of a register, once a constant input folds its AND gate away,
+# carries one attribute of its own and would otherwise win on the alphabet.
 yosys proc
-setattr -set register_output 1 t:\$dff t:\$adff t:\$dffsr t:\$aldff %u %u %u %x:+\[Q\] w:* %i
+setattr -set register_output 1 -set register_name 1 t:\$dff t:\$adff t:\$dffsr t:\$aldff %u %u %u %x:+\[Q\] w:* %i
 
 # flatten, then optimize without the generic gate mapper
 flatten

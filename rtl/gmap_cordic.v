@@ -110,19 +110,20 @@ module gmap_cordic #(
 
   reg [W-1:0] x_1;
   reg [W-1:0] y_1;
-  reg [ANGLE_WIDTH-1:0] z_1;
+  reg [1:0] quadrant_1;
   reg [S-1:0] index_1;
 
   always @(posedge stage_clk[0]) begin
     x_1 <= {x_start, {GUARD{1'b0}}};
     y_1 <= {y_start, {GUARD{1'b0}}};
-    z_1 <= {quadrant, 1'b1, {(ANGLE_WIDTH-3){1'b0}}};
+    quadrant_1 <= quadrant;
     index_1 <= index_start;
   end
 
   assign x_stage[W-1:0] = x_1;
   assign y_stage[W-1:0] = y_1;
-  assign z_stage[ANGLE_WIDTH-1:0] = z_1;
+  // Only the quadrant is registered. The angle below it starts at exactly half a quadrant, a constant.
+  assign z_stage[ANGLE_WIDTH-1:0] = {quadrant_1, 1'b1, {(ANGLE_WIDTH-3){1'b0}}};
   assign index_stage[S-1:0] = index_1;
 
   // run two iterations a stage

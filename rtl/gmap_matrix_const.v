@@ -198,17 +198,20 @@ module gmap_matrix_const #(
       gmap_csa_tree #(.WIDTH(W), .COUNT(21)) ct_tree (.terms(ct_terms), .sum(ct_sum), .carry(ct_carry));
       gmap_csa_tree #(.WIDTH(W), .COUNT(14)) cp_tree (.terms(cp_terms), .sum(cp_sum), .carry(cp_carry));
 
+      // The top bit of each sum word is 1 for every input at SAMPLE_BITS 12 to 15, so it is not
+      // registered. Synthesis would drop such a flop and leave the RTL with a register that the
+      // netlist lacks.
       reg [S-1:0] i_q;
-      reg [W-1:0] ct_sum_q;
+      reg [W-2:0] ct_sum_q;
       reg [W-1:0] ct_carry_q;
-      reg [W-1:0] cp_sum_q;
+      reg [W-2:0] cp_sum_q;
       reg [W-1:0] cp_carry_q;
 
       always @(posedge clk_1) begin
         i_q <= {lm_carry, lm_sum[S-1:1]};
-        ct_sum_q <= ct_sum;
+        ct_sum_q <= ct_sum[W-2:0];
         ct_carry_q <= ct_carry;
-        cp_sum_q <= cp_sum;
+        cp_sum_q <= cp_sum[W-2:0];
         cp_carry_q <= cp_carry;
       end
 
@@ -218,8 +221,8 @@ module gmap_matrix_const #(
       wire         ct_unused;
       wire         cp_unused;
 
-      gmap_adder #(.WIDTH(W)) ct_adder (.a(ct_sum_q), .b(ct_carry_q), .carry_in(1'b0), .sum(ct_total), .carry_out(ct_unused));
-      gmap_adder #(.WIDTH(W)) cp_adder (.a(cp_sum_q), .b(cp_carry_q), .carry_in(1'b0), .sum(cp_total), .carry_out(cp_unused));
+      gmap_adder #(.WIDTH(W)) ct_adder (.a({1'b1, ct_sum_q}), .b(ct_carry_q), .carry_in(1'b0), .sum(ct_total), .carry_out(ct_unused));
+      gmap_adder #(.WIDTH(W)) cp_adder (.a({1'b1, cp_sum_q}), .b(cp_carry_q), .carry_in(1'b0), .sum(cp_total), .carry_out(cp_unused));
 
       // drop twelve fraction bits and clamp to -0.5 to 0.5
       wire ct_fits = (ct_total[W-1:S+11] == {(W-S-11){1'b0}}) | (ct_total[W-1:S+11] == {(W-S-11){1'b1}});
@@ -278,19 +281,25 @@ module gmap_matrix_const #(
       gmap_csa_tree #(.WIDTH(W), .COUNT(10)) p_tree (.terms(p_terms), .sum(p_sum), .carry(p_carry));
       gmap_csa_tree #(.WIDTH(W), .COUNT(12)) q_tree (.terms(q_terms), .sum(q_sum), .carry(q_carry));
 
+      // The top five bits of the P sum word and the top three of the Q sum word are 1 for every input
+      // at SAMPLE_BITS 12 to 15, so they are not registered. Synthesis would drop such flops and leave
+      // the RTL with registers that the netlist lacks.
       reg [S-1:0] i_q;
-      reg [W-1:0] p_sum_q;
+      reg [W-6:0] p_sum_q;
       reg [W-1:0] p_carry_q;
-      reg [W-1:0] q_sum_q;
+      reg [W-4:0] q_sum_q;
       reg [W-1:0] q_carry_q;
 
       always @(posedge clk_1) begin
         i_q <= in_0;
-        p_sum_q <= p_sum;
+        p_sum_q <= p_sum[W-6:0];
         p_carry_q <= p_carry;
-        q_sum_q <= q_sum;
+        q_sum_q <= q_sum[W-4:0];
         q_carry_q <= q_carry;
       end
+
+      wire [W-1:0] p_sum_word = {5'b11111, p_sum_q};
+      wire [W-1:0] q_sum_word = {3'b111, q_sum_q};
 
       // add I, weighted 2^16, to P, -P and Q
       wire [W-1:0] base = {{(W-S-16){1'b0}}, i_q, 16'd0};
@@ -302,9 +311,9 @@ module gmap_matrix_const #(
       wire [W-1:0] s_sum;
       wire [W-1:0] s_carry;
 
-      gmap_csa_tree #(.WIDTH(W), .COUNT(3)) l_tree (.terms({base, p_sum_q, p_carry_q}), .sum(l_sum), .carry(l_carry));
-      gmap_csa_tree #(.WIDTH(W), .COUNT(3)) m_tree (.terms({base, ~p_sum_q, ~p_carry_q}), .sum(m_sum), .carry(m_carry));
-      gmap_csa_tree #(.WIDTH(W), .COUNT(3)) s_tree (.terms({base, q_sum_q, q_carry_q}), .sum(s_sum), .carry(s_carry));
+      gmap_csa_tree #(.WIDTH(W), .COUNT(3)) l_tree (.terms({base, p_sum_word, p_carry_q}), .sum(l_sum), .carry(l_carry));
+      gmap_csa_tree #(.WIDTH(W), .COUNT(3)) m_tree (.terms({base, ~p_sum_word, ~p_carry_q}), .sum(m_sum), .carry(m_carry));
+      gmap_csa_tree #(.WIDTH(W), .COUNT(3)) s_tree (.terms({base, q_sum_word, q_carry_q}), .sum(s_sum), .carry(s_carry));
 
       // The two inverted words of M' need +2. It enters as the carry into the adder and as bit 0 of
       // the carry word, which is otherwise always 0.
