@@ -38,7 +38,7 @@ derate, so every macro path figure is an estimate.
 | Clock skew, insertion | reported | 0.54 ns over registers at ss (0.71 ns with macro pins), insertion 4.13 ns at ss and 1.52 ns at ff | run r06, scripts/clock_report.tcl |
 | Power | reported | 149.9 mW in the workload run, estimate | run r06 |
 | Static IR drop | at most 3% per rail, SRAMs at 5 mW | 0.67% on VDD, 0.70% on VSS, estimate | run r06 |
-| Register-by-register match with the RTL | match | 51 registers differ, open | run r06 |
+| Register-by-register match with the RTL | match | 51 registers differ in run r06; passes on the synthesized netlist of f6663fc | run r06, `signoff run --only rtl,equiv` |
 
 ## Status
 
@@ -49,11 +49,19 @@ whole flow from synthesis to GDS. CI (`make ci`) took 24 minutes from a clean ch
 Open: the block is not signed off. Run r06 (commit ad3e839, `signoff run` on the final database)
 passes every item but one. Timing at every corner in both modes, DRC, LVS, antennas, electrical and
 clock items, gate simulation of the final netlist, equivalence with the synthesized netlist, power and
-IR drop all pass. The rtl item finds 51 registers whose next states differ from the RTL, and it stands
-in signoff/pending while its cause is traced. RTL freeze has not been declared. The design is one flat
+IR drop all pass. The rtl item found 51 registers whose next states differ from the RTL, because
+synthesis had replaced registered bits that are 1 for every input by constants. Commit f6663fc stops
+registering those bits, and rtl and equiv then pass on the synthesized netlist. The layout of that
+commit has not yet been signed off. The design is one flat
 level, so flat timing across a hierarchy does not apply. At 12 bits the worst colour error over random
 in-gamut colours is 2.1 to 3.0 dE_ITP, and the compressor leaves colours more than four times beyond
 the boundary outside it (see the specification's Accuracy section).
+
+## RTL freeze
+
+RTL freeze is declared at commit f6663fc. From there on an RTL change needs a reason from a report, a
+review finding or a failing test, written in its commit message. The last change before freeze
+answers sign-off's rtl item of run r06. Coverage runs in CI (`make bench`, from `make ci`).
 
 ## Using the repository
 
