@@ -71,3 +71,12 @@ A dash marks a figure that the stage does not give.
      - 0
      - 0
      - 2,608,115
+   * - r07 register match with the RTL, synthesized netlist
+     - f6663fc
+     - synthesis, rtl and equiv only
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 2,401,555
