@@ -66,6 +66,7 @@ early: $(BUILD)/place/$(DESIGN).odb
 
 # clock tree, routing, final database and GDS
 include flow/backend.mk
+include flow/eco.mk
 
 # reference model and testbench
 cases:

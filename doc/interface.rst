@@ -282,7 +282,8 @@ flight, and every word of a frame sees the same settings.
      - 2
      - round
      - 0
-     - reserved for round-to-nearest, ignored by this revision
+     - ECO revision: 1 rounds the boundary hue and the interpolated limit and reciprocal half up, 0
+       truncates them. The base revision ignores the bit.
    * - 1
      - 11:0
      - blank_r
@@ -312,6 +313,13 @@ flight, and every word of a frame sees the same settings.
 Matrix coefficients are signed with 12 fraction bits (0x1000 is 1.0). Gain entries are unsigned with
 15 fraction bits (0x8000 is 1.0). Bits and registers not listed are ignored when written. Registers 3
 and 9 to 15 do not exist, and a packet may name them.
+
+round is applied like the other fields of register 0, once no active word is in flight, so every word
+of a frame is either rounded or truncated. A CONTROL packet that you send right after the last active
+word of a frame changes the rounding from the next frame on, provided that it keeps the least gap
+given in Packet timing. Because register 0 is written as one word, you must repeat output_enable and
+compress_enable when you change round. The arithmetic of both settings is given in the Baboon-GMAP
+specification, section Boundary lookup.
 
 Table loads
 -----------

@@ -710,7 +710,8 @@ reciprocal = min(65535, round(1024 / (K x c))), rounding half up, with reciproca
 The reciprocal saturates for limits below about 0.0095.
 
 Node (h, k) stands at hue h/32 of the circle and intensity k/15 of full scale. The lookup takes the
-16-bit hue and the 12-bit intensity index and forms these fields by truncation.
+16-bit hue and the 12-bit intensity index and forms these fields by truncation. The ECO revision rounds
+the hue instead while the round setting is 1 (see Rounding below).
 
 .. list-table:: Lookup fields
    :header-rows: 1
@@ -764,8 +765,8 @@ is formed without rounding and truncated once, out = sum >> (F + 6). The sum has
 the output is its bits 29:14 (F + 21 to F + 6). Because the weights sum to 2^(F + 6), the output never
 exceeds the largest of the four nodes and needs no clamp.
 
-The hue truncation and the output truncation are the only rounding steps in the unit. The round
-setting is reserved for round-to-nearest at exactly these two points, and this revision ignores it.
+The hue truncation and the output truncation are the only rounding steps in the unit. The base
+revision always truncates, and the ECO revision rounds at these two points while the round setting is 1.
 
 .. list-table:: Boundary lookup pipeline
    :header-rows: 1
@@ -819,6 +820,41 @@ a saturated reciprocal.
      - 0.29%
      - 25.0%
      - 76.9%
+
+Rounding
+^^^^^^^^
+
+Both revisions ship. The base revision ignores the round setting and truncates. The ECO revision
+stores the setting in one register of gmap_settings and rounds the hue and the interpolated output half
+up while it is 1. With round at 0 the ECO revision gives exactly the results of the base revision.
+
+The 11 bits that form j and fh are
+
+  h11 = ((hue >> 4) + round) >> 1, modulo 2^11
+
+which is ``hue[15:5]`` while round is 0. While round is 1 the hue is rounded to the nearest 2^-11 of the
+circle, and a hue that lies exactly half way goes up (0x0830 gives j = 1 and fh = 2, where truncation
+gives fh = 1). The circle wraps, so every hue from 0xFFF0 to 0xFFFF goes to node 0 with fh = 0, and the
+lookup reads nodes 0 and 1 rather than 31 and 0.
+
+The output of each field is
+
+  out = (sum + round x 2^(F + 5)) >> (F + 6)
+
+With v_max the largest of the four nodes, the weights give sum <= v_max x 2^(F + 6), so the rounded
+output is at most floor(v_max + 1/2) = v_max. It therefore never exceeds the largest node, fits 16 bits
+and needs no clamp, and the added half still fits the 30-bit sum. Against the exact interpolation at
+the same fractions, the output error is -1 to 0 LSB when truncated and -0.5 to +0.5 LSB when rounded.
+The rounded hue lies within half a step (2^-12 of the circle) of the hue, where truncation leaves it up
+to one step below.
+
+Both steps fit in existing cycles, so the pipeline and the latency of 43 cycles are the same in both
+revisions. The hue is not rounded on the macro address path. While round is 1, the CORDIC starts its
+angle half a boundary hue step higher (64 units of z), so that it gives hue + 16 modulo 2^16, and the
+truncation in the lookup then yields h11. The address path therefore stays as it is, and hue bit 4,
+which the base netlist does not keep, needs no register. For the output, the half enters the sum and
+carry words of the hue reduction before edge 4 through one row of adders on bits F + 5 to F + 21, in
+front of the carry-propagate adder, which adds one gate level to that path.
 
 Soft-knee compressor
 ~~~~~~~~~~~~~~~~~~~~
