@@ -80,3 +80,21 @@ A dash marks a figure that the stage does not give.
      - -
      - -
      - 2,401,555
+   * - r08 make signoff from a clean checkout at RTL freeze
+     - 8b99ff8
+     - GDS, signed off but for the stale record
+     - +0.188
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 2,604,211
+   * - r09 record renewed on the database of r08
+     - 8b99ff8
+     - SIGNOFF PASS
+     - +0.188
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 2,604,211

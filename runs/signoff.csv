@@ -1,16 +1,16 @@
 name,figure,value
 gmap,bench_latency_cycles,43
 gmap,bench_pixels_per_cycle,1
-gmap,cell_area_um2,700989
+gmap,cell_area_um2,697085
 gmap,core_area_um2,5.23051e+06
 gmap,die_area_um2,5.33316e+06
-gmap,excepted_endpoints,2464
+gmap,excepted_endpoints,2446
 gmap,exceptions,6
-gmap,hold_slack_ns,0.098736
+gmap,hold_slack_ns,0.06978
 gmap,max_delays_ns,51.111
 gmap,period_ns,11.111
-gmap,power_mw,149.885
-gmap,setup_slack_ns,0.201902
-gmap,synth_cells,63727
-gmap,timed_endpoints,22990
-gmap,wire_length_um,2.54294e+06
+gmap,power_mw,149.94
+gmap,setup_slack_ns,0.18751
+gmap,synth_cells,63748
+gmap,timed_endpoints,22977
+gmap,wire_length_um,2.55966e+06

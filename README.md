@@ -7,7 +7,7 @@ in the ICtCp space. It is one flat sky130hd block with ten sky130_sram_1kbyte_1r
 hold the curve and boundary tables, one clock at 90 MHz and a constant latency of 43 cycles. Tables and
 settings arrive as CRC-checked packets in vertical blanking.
 
-![Routed layout of run r06: ten table macros in two rows, logic in the street between them](runs/images/route_small.png)
+![Routed layout of run r08: ten table macros in two rows, logic in the street between them](runs/images/route_small.png)
 
 ## Targets and results
 
@@ -18,44 +18,45 @@ derate, so every macro path figure is an estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 11.111 ns (90 MHz) at ss_100C_1v60, 0.33 ns setup uncertainty, 5% OCV | setup slack +0.202 ns at ss in mode func, every corner and mode positive | run r06, `signoff run` |
-| Hold | at ff_n40C_1v95, 50 ps uncertainty | +0.099 ns | run r06 |
-| Scan shift | 25 MHz, eight chains | every corner positive in mode shift; 8 chains of 665 or 666 flops shift clean on the final netlist | run r06, scripts/scan_shift.py |
+| Clock | 11.111 ns (90 MHz) at ss_100C_1v60, 0.33 ns setup uncertainty, 5% OCV | setup slack +0.188 ns at ss in mode func, every corner and mode positive | run r08, `make signoff` |
+| Hold | at ff_n40C_1v95, 50 ps uncertainty | +0.070 ns | run r08 |
+| Scan shift | 25 MHz, eight chains | every corner positive in mode shift; 8 chains of 665 or 666 flops shift clean on the final netlist | run r08, scripts/scan_shift.py |
 | Throughput | one pixel per cycle, no stall | 1.0 pixel per cycle in the workload run | bench, `bench_pixels_per_cycle` |
 | Latency | constant, at most 44 cycles | 43 cycles in every run | bench, `bench_latency_cycles` |
-| Size | about 38,000 placed cells, ceiling 76,000 | 63,727 synthesized, 81,325 placed after routing | runs r01, r06 |
-| Starting utilization | 46% | 45.9% | run r03, scripts/measure.py |
-| Outline | about 1.5:1, long side west to east | 2,799.1 by 1,868.6 µm core, 1.50:1 | run r03 |
-| Routing layers | signals on met1 to met4, met5 power only | met5 carries no signal wire | run r06 |
+| Size | about 38,000 placed cells, ceiling 76,000 | 63,748 synthesized, 80,869 placed after routing (taps and fill aside) | run r08 |
+| Starting utilization | 46% | 45.9% | run r08, scripts/measure.py |
+| Outline | about 1.5:1, long side west to east | 2,799.1 by 1,868.6 µm core, 1.50:1, held since RTL freeze | runs r03, r08 |
+| Routing layers | signals on met1 to met4, met5 power only | met5 carries no signal wire | run r08 |
 | Rounding reserve | 1.5 ns on hue to boundary address and on the interpolator output | 5.2 ns and 1.48 ns at placement | run r04 |
 | Accuracy (DR-1) | grey ramp of PQ codes 0 to 1,000 monotonic, within two codes | monotonic, worst 2 codes | bench run ramp, `python3 -m model.accuracy` |
-| Coverage | 90% of lines and branches | 100% of lines, 95.6% of branches | `make bench` |
-| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 18 of 20 | `make bench` |
-| DRC, LVS | clean | clean (density not checked) | run r06 |
-| Antennas | clean | clean | run r06 |
-| Slew, capacitance | 0.75 ns and the cells' limits | no miss | run r06 |
-| Clock-pin slew | 150 ps at typical | no pin over | run r06 |
-| Clock skew, insertion | reported | 0.54 ns over registers at ss (0.71 ns with macro pins), insertion 4.13 ns at ss and 1.52 ns at ff | run r06, scripts/clock_report.tcl |
-| Power | reported | 149.9 mW in the workload run, estimate | run r06 |
-| Static IR drop | at most 3% per rail, SRAMs at 5 mW | 0.67% on VDD, 0.70% on VSS, estimate | run r06 |
-| Register-by-register match with the RTL | match | 51 registers differ in run r06; passes on the synthesized netlist of f6663fc | run r06, `signoff run --only rtl,equiv` |
+| Coverage | 90% of lines and branches | 100% of lines, 95.6% of branches | `make bench`, run r08 |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 19 of 20 | run r08 |
+| DRC, LVS | clean | clean (density not checked) | run r08 |
+| Antennas | clean | clean | run r08 |
+| Slew, capacitance | 0.75 ns and the cells' limits | no miss | run r08 |
+| Clock-pin slew | 150 ps at typical | no pin over | run r08 |
+| Clock skew, insertion | reported | 0.71 ns over registers at ss (0.85 ns with macro pins), 0.26 ns at ff; mean insertion 4.12 ns at ss and 1.52 ns at ff | run r08, scripts/clock_report.tcl |
+| Power | reported | 149.9 mW in the workload run, estimate | run r08 |
+| Static IR drop | at most 3% per rail, SRAMs at 5 mW | 0.67% on VDD, 0.70% on VSS, estimate | run r09 |
+| Match with the RTL and the synthesized netlist | register by register | rtl and equiv pass | run r08 |
 
 ## Status
 
 Closed: the specification, interface and review documents, the bit-exact reference model, the full
-RTL at SAMPLE_BITS 12, the self-checking testbench with ten runs, coverage and mutants in CI, and the
-whole flow from synthesis to GDS. CI (`make ci`) took 24 minutes from a clean checkout.
+RTL at SAMPLE_BITS 12, the self-checking testbench with ten runs, coverage and mutants in CI, the whole
+flow from synthesis to GDS, and the base revision's sign-off. CI (`make ci`) took 27 minutes from a
+clean checkout of 8b99ff8.
 
-Open: the block is not signed off. Run r06 (commit ad3e839, `signoff run` on the final database)
-passes every item but one. Timing at every corner in both modes, DRC, LVS, antennas, electrical and
-clock items, gate simulation of the final netlist, equivalence with the synthesized netlist, power and
-IR drop all pass. The rtl item found 51 registers whose next states differ from the RTL, because
-synthesis had replaced registered bits that are 1 for every input by constants. Commit f6663fc stops
-registering those bits, and rtl and equiv then pass on the synthesized netlist. The layout of that
-commit has not yet been signed off. The design is one flat
-level, so flat timing across a hierarchy does not apply. At 12 bits the worst colour error over random
-in-gamut colours is 2.1 to 3.0 dE_ITP, and the compressor leaves colours more than four times beyond
-the boundary outside it (see the specification's Accuracy section).
+`make signoff` ran from a clean checkout of 8b99ff8 (run r08) in 1 hour 41 minutes. Every sign-off
+check and the four own checks passed, but record failed, because runs/signoff.csv still held the
+figures of run r06 from before RTL freeze. `signoff run --record` on the same database (run r09)
+renewed the file and gave SIGNOFF PASS. The lock check had nothing to compare in that clone, which
+stood alone. The design is one flat level, so flat timing across a hierarchy does not apply.
+
+Open: the rounding ECO. Its RTL and test patch (eco/round.patch, `make eco-src eco-bench`) passes the
+bench, coverage and mutants, and its layout stage is not written yet. At 12 bits the worst colour error
+over random in-gamut colours is 2.1 to 3.0 dE_ITP, and the compressor leaves colours more than four
+times beyond the boundary outside it (see the specification's Accuracy section).
 
 ## RTL freeze
 
@@ -84,7 +85,8 @@ The test command, which CI runs through `.ci/run`, is:
 | `make ci` | bench, placement, early sign-off and floorplan check, as CI runs it |
 | `make cts`, `route`, `final`, `gds` | the back-end stages and the GDS |
 | `make checks` | the project's own checks on the final database |
-| `make signoff` | the whole flow to GDS, `signoff run` and the own checks, for hours, outside CI |
+| `make signoff` | the whole flow to GDS, `signoff run` and the own checks, about two hours, outside CI |
+| `make eco-src`, `eco-bench` | the rounding ECO's patched copy of the sources in build/eco/src, and its bench sign-off |
 | `make images` | the layout picture and the IR drop map for a run record, from the final database and sign-off's reports |
 
 build/ may be a link to a folder outside the checkout. A stage reruns only when the content of its
