@@ -47,6 +47,26 @@ compare because the clone stood alone, and it passes in the working checkout. Th
 passed: the four-state simulation, the scan shift through 8 chains of 665 or 666 flops, the clock
 report and the floorplan measurements.
 
+The review findings that this pass had to confirm stand as follows on the database of run 08.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Evidence
+   * - DR-3, far-edge read data
+     - electrical passes on every dout and address pin. scripts/capture_report.tcl finds 512 read-data
+       loads at a median of 16.0 µm and a 95th percentile of 19.4 µm from their pins, the worst a
+       repair buffer 85.7 µm from pq_encode.memory_a dout1[31]
+   * - DR-4, SRAM input transition
+     - repair completed in placement, and electrical passes with the listed macro pins
+   * - DR-5, ungated macro clocks
+     - the bench runs flags and loads pass, and the clock report lists all 20 macro clock pins on
+       ungated leaves
+   * - DR-10, far-edge clk1
+     - clocks passes (no clock pin over 150 ps at typical), and the clock report lists a buffer in the
+       far-edge strip, about 10 µm from each used clk1
+
 The router's main round ended with no violation and no antenna net, and the repair round found
 nothing to repair (no slew, capacitance or antenna miss, hold +0.065 ns at the fast corner in the
 flow's own timing). Global routing had no overflow, and used 22.9%, 20.7%, 12.5% and 6.3% of met1 to
