@@ -98,3 +98,12 @@ A dash marks a figure that the stage does not give.
      - 0
      - 0
      - 2,604,211
+   * - r10 make signoff on the database of r08, record renewed
+     - 3c44578
+     - SIGNOFF PASS, own checks pass
+     - +0.188
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 2,604,211

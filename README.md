@@ -18,7 +18,7 @@ derate, so every macro path figure is an estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 11.111 ns (90 MHz) at ss_100C_1v60, 0.33 ns setup uncertainty, 5% OCV | setup slack +0.188 ns at ss in mode func, every corner and mode positive | run r08, `make signoff` |
+| Clock | 11.111 ns (90 MHz) at ss_100C_1v60, 0.33 ns setup uncertainty, 5% OCV | setup slack +0.188 ns at ss in mode func, every corner and mode positive | runs r08 and r10, `make signoff` |
 | Hold | at ff_n40C_1v95, 50 ps uncertainty | +0.070 ns | run r08 |
 | Scan shift | 25 MHz, eight chains | every corner positive in mode shift; 8 chains of 665 or 666 flops shift clean on the final netlist | run r08, scripts/scan_shift.py |
 | Throughput | one pixel per cycle, no stall | 1.0 pixel per cycle in the workload run | bench, `bench_pixels_per_cycle` |
@@ -50,8 +50,10 @@ clean checkout of 8b99ff8.
 `make signoff` ran from a clean checkout of 8b99ff8 (run r08) in 1 hour 41 minutes. Every sign-off
 check and the four own checks passed, but record failed, because runs/signoff.csv still held the
 figures of run r06 from before RTL freeze. `signoff run --record` on the same database (run r09)
-renewed the file and gave SIGNOFF PASS. The lock check had nothing to compare in that clone, which
-stood alone. The design is one flat level, so flat timing across a hierarchy does not apply.
+renewed the file. With that commit (3c44578) pulled into the same clone, `make signoff` found every
+stage up to date and gave SIGNOFF PASS, lock and record included, and the own checks passed (run
+r10). The base revision is therefore signed off. The design is one flat level, so flat timing across a
+hierarchy does not apply.
 
 Open: the rounding ECO. Its RTL and test patch (eco/round.patch, `make eco-src eco-bench`) passes the
 bench, coverage and mutants, and its layout stage is not written yet. At 12 bits the worst colour error
