@@ -67,6 +67,7 @@ early: $(BUILD)/place/$(DESIGN).odb
 # clock tree, routing, final database and GDS
 include flow/backend.mk
 include flow/eco.mk
+include flow/eco_layout.mk
 
 # reference model and testbench
 cases:

@@ -107,3 +107,12 @@ A dash marks a figure that the stage does not give.
      - 0
      - 0
      - 2,604,211
+   * - r11 first rounding ECO trial on the database of r08
+     - (work tree after da7d1ab)
+     - ECO database, partial sign-off
+     - -1.370
+     - -17.5
+     - +0.100
+     - 0
+     - 0
+     - 160 cells added

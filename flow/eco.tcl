@@ -1,0 +1,570 @@
+# Rounding ECO on the routed database
+
+source [file join [file dirname [info script]] setup.tcl]
+set base_dir $::env(ECO_BASE_DIR)
+set base_netlist $::env(ECO_BASE_NETLIST)
+set eco_netlist $::env(ECO_NETLIST)
+set hold_margin 0.1
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_gate_area 0.06
+set change_limit 300
+
+# Print the worst slack of each corner
+proc report_corners {stage} {
+  foreach corner {slow fast} {
+    puts [format "%s: %s corner, worst setup slack %.3f ns, worst hold slack %.3f ns" $stage $corner \
+      [expr {[sta::worst_slack_scene $corner max] * 1e9}] [expr {[sta::worst_slack_scene $corner min] * 1e9}]]
+  }
+  report_tns -digits 3
+}
+
+# Connect a pin to a net and remember both nets for rerouting
+proc rewire {iterm net} {
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    dict set ::touched [$old getName] 1
+    $iterm disconnect
+  }
+  $iterm connect $net
+  dict set ::touched [$net getName] 1
+}
+
+# read the base database with its extracted parasitics
+load_design $base_dir/final/$design.odb
+set ::clock_tree_built 1
+read_sdc $flow_dir/../constraints/gmap_flow.sdc
+set_wire_parasitics
+set_dont_use $dont_use
+set_dont_use sky130_fd_sc_hd__and2_0
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_placement_padding -masters $tie_cell -left 1 -right 1
+foreach corner {slow fast} {
+  read_spef -corner $corner $base_dir/final/${design}_$corner.spef
+}
+
+# Drop the 1.5 ns reserve that the flow kept on the two rounding paths. The ECO spends it, and sign-off times these
+# paths against the full period.
+unset_path_exceptions -to [get_pins {boundary.limit_blend.value*_reg/D boundary.reciprocal_blend.value*_reg/D}]
+unset_path_exceptions -to [get_pins {boundary.even_macro.macro/addr* boundary.odd_macro.macro/addr*}]
+report_corners "eco: base"
+
+# give the SRAM inputs the gate area of the sign-off LEF
+foreach mterm [[[ord::get_db] findMaster $sram_master] getMTerms] {
+  if {[$mterm getIoType] eq "INPUT" && ![$mterm hasDefaultAntennaModel]} {
+    [$mterm createDefaultAntennaModel] addGateAreaEntry $antenna_gate_area
+  }
+}
+
+# remove fill and decap
+set removed_fill 0
+foreach inst [$block getInsts] {
+  if {[string match FILL_* [$inst getName]]} {
+    odb::dbInst_destroy $inst
+    incr removed_fill
+  }
+}
+puts "eco: $removed_fill fill and decap cells removed"
+
+# Record every cell's master and place
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+global_route -start_incremental
+
+# Write the database's connectivity for the cone comparison
+set dump [open $stage_dir/database.txt w]
+foreach inst [$block getInsts] {
+  set fields [list inst [$inst getName] [[$inst getMaster] getName]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    lappend fields "[[$iterm getMTerm] getName]=[$net getName]"
+  }
+  if {[llength $fields] > 3} {
+    puts $dump [join $fields \t]
+  }
+}
+foreach bterm [$block getBTerms] {
+  puts $dump [join [list port [$bterm getName] [string tolower [$bterm getIoType]] [[$bterm getNet] getName]] \t]
+}
+close $dump
+
+# compare the netlists and find the cones to copy
+set edit $stage_dir/eco_edit.tcl
+exec python3 $flow_dir/../scripts/eco_cones.py --liberty $slow_lib $sram_lib --base $base_netlist --eco $eco_netlist \
+  --database $stage_dir/database.txt --out $edit --dont-use {*}$dont_use sky130_fd_sc_hd__and2_0 >@ stdout 2>@ stderr
+source $edit
+
+# Resolve a reference of the edit to a net, creating new nets on first use
+set touched {}
+set new_nets {}
+proc edit_net {reference} {
+  set block [ord::get_db_block]
+  lassign $reference kind name pin
+  switch $kind {
+    net {
+      if {![dict exists $::new_nets $name]} {
+        dict set ::new_nets $name [odb::dbNet_create $block $name]
+      }
+      return [dict get $::new_nets $name]
+    }
+    port {
+      return [[$block findBTerm $name] getNet]
+    }
+    pin {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "eco: no cell $name in the database"
+      }
+      set iterm [$inst findITerm $pin]
+      if {[$iterm getNet] eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_$pin"]
+        $iterm connect $net
+      }
+      return [$iterm getNet]
+    }
+  }
+  error "eco: unknown reference $reference"
+}
+
+# add the new registers as scan flops
+set added {}
+set new_registers {}
+foreach register $eco_registers {
+  lassign $register name master connections neighbours
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster [dict get $scan_flops $master]] $name]
+  lappend added $inst
+  lappend new_registers [list $inst $neighbours]
+}
+foreach register $eco_registers {
+  lassign $register name master connections
+  set inst [$block findInst $name]
+  foreach {pin reference} $connections {
+    rewire [$inst findITerm $pin] [edit_net $reference]
+  }
+}
+
+# add the copied gates
+foreach cell $eco_cells {
+  lassign $cell name master connections
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  foreach {pin reference} $connections {
+    rewire [$inst findITerm $pin] [edit_net $reference]
+  }
+  lappend added $inst
+}
+
+# Move the changed endpoints to the new cones, keeping the old nets for the sweep
+set old_nets {}
+foreach connect $eco_connects {
+  lassign $connect name pin reference
+  if {$name eq ""} {
+    set bterm [$block findBTerm $pin]
+    lappend old_nets [$bterm getNet]
+    $bterm disconnect
+    $bterm connect [edit_net $reference]
+    continue
+  }
+  set iterm [[$block findInst $name] findITerm $pin]
+  lappend old_nets [$iterm getNet]
+  rewire $iterm [edit_net $reference]
+}
+puts "eco: [llength $eco_registers] registers and [llength $eco_cells] gates added, [llength $eco_connects] endpoints moved"
+
+# Sweep the cells that drove only the old cones
+set removed_cells 0
+set nets $old_nets
+while {[llength $nets]} {
+  set next {}
+  foreach net $nets {
+    if {[catch {$net getName}]} continue
+    if {[$net isSpecial] || [$net isDoNotTouch] || [llength [$net getBTerms]]} continue
+    set drivers {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0} continue
+    foreach inst $drivers {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [regexp {__(s?df|s?dl|conb)} [$master getName]] || [$inst isDoNotTouch]} continue
+      set outputs_used 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+          set outputs_used 1
+        }
+      }
+      if {$outputs_used} continue
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          dict set ::touched [[$iterm getNet] getName] 1
+          lappend next [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $inst
+      incr removed_cells
+    }
+    if {[llength [$net getITerms]] == 0} {
+      dict unset ::touched [$net getName]
+      odb::dbNet_destroy $net
+    }
+  }
+  set nets $next
+}
+puts "eco: $removed_cells cells swept"
+
+# Place each new cell at the mean of its loads and drivers, those that stay first, then those that are new as well
+proc linked_pins {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} continue
+      if {[$iterm isOutputSignal] || [$other isOutputSignal]} {
+        lappend pins $other
+      }
+    }
+  }
+  return $pins
+}
+
+set location {}
+foreach inst $added {
+  dict set location $inst {}
+}
+for {set pass 0} {$pass < 20} {incr pass} {
+  foreach inst $added {
+    set points {}
+    foreach other [linked_pins $inst] {
+      set other_inst [$other getInst]
+      if {[dict exists $location $other_inst]} {
+        if {$pass > 0 && [llength [dict get $location $other_inst]]} {
+          lappend points [dict get $location $other_inst]
+        }
+      } elseif {[$other_inst getPlacementStatus] ne "NONE"} {
+        lappend points [lrange [$other getAvgXY] 1 2]
+      }
+    }
+    if {[llength $points]} {
+      set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points])}]
+      set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points])}]
+      dict set location $inst [list $x $y]
+    }
+  }
+}
+foreach inst $added {
+  if {![llength [dict get $location $inst]]} {
+    error "eco: [$inst getName] has no placed neighbour"
+  }
+  $inst setLocation {*}[lmap value [dict get $location $inst] {expr {int($value)}}]
+  $inst setPlacementStatus PLACED
+}
+
+# Trace the scan chains from their ports, through buffers, to each scan input or port
+proc chain_successor {net} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    set buffers {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} {
+          return $iterm
+        }
+      }
+    }
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {__(buf|clkbuf|dlygate|clkdlybuf)} [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm X] getNet]
+        if {$output eq "NULL"} continue
+        foreach bterm [$output getBTerms] {
+          if {[string match scan_out* [$bterm getName]]} {
+            return $iterm
+          }
+        }
+        lappend buffers $output
+      }
+    }
+    set nets $buffers
+  }
+  return ""
+}
+
+set chains {}
+set chain_of {}
+for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+  set members {}
+  set iterm [chain_successor [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+  while {$iterm ne "" && [[$iterm getMTerm] getName] eq "SCD"} {
+    set inst [$iterm getInst]
+    lappend members [list $inst $iterm]
+    dict set chain_of $inst $chain
+    set iterm [chain_successor [[$inst findITerm Q] getNet]]
+  }
+  if {$iterm eq ""} {
+    error "eco: scan chain $chain does not reach scan_out"
+  }
+  lappend chains [concat $members [list [list "" $iterm]]]
+}
+puts "eco: [llength $chains] scan chains of [join [lmap members $chains {expr {[llength $members] - 1}}] {, }] flops"
+
+# Clock each new register from the leaf of its nearest neighbour on the same clock, move it beside that neighbour,
+# and stitch it into the shortest chain after the chain flop nearest to it.
+foreach entry $new_registers {
+  lassign $entry inst neighbours
+  lassign [dict get $location $inst] x y
+  set best ""
+  foreach name $neighbours {
+    set other [$block findInst $name]
+    if {$other eq "NULL"} continue
+    lassign [$other getLocation] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no clock neighbour of [$inst getName] in the database"
+  }
+  rewire [$inst findITerm CLK] [[$best findITerm CLK] getNet]
+  lassign [$best getLocation] x y
+  $inst setLocation $x $y
+  dict set location $inst [list $x $y]
+  puts [format "eco: %s clocked from %s beside %s" [$inst getName] [[[$best findITerm CLK] getNet] getName] [$best getName]]
+
+  set lengths [lmap members $chains {expr {[llength $members] - 1}}]
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set nearest ""
+  for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+    if {[lindex $lengths $chain] != $shortest} continue
+    set members [lindex $chains $chain]
+    for {set index 0} {$index < [llength $members] - 1} {incr index} {
+      lassign [[lindex $members $index 0] getLocation] other_x other_y
+      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest [list $chain $index]
+        set nearest_distance $distance
+      }
+    }
+  }
+  lassign $nearest chain index
+  set members [lindex $chains $chain]
+  set flop [lindex $members $index 0]
+  set successor [lindex $members [expr {$index + 1}] 1]
+  rewire [$inst findITerm SCD] [$successor getNet]
+  rewire [$inst findITerm SCE] [[$flop findITerm SCE] getNet]
+  rewire $successor [[$inst findITerm Q] getNet]
+  set members [linsert $members [expr {$index + 1}] [list $inst [$inst findITerm SCD]]]
+  lset members [expr {$index + 2}] 1 $successor
+  lset chains $chain $members
+  puts [format "eco: %s stitched into chain %d after %s, now %d flops" [$inst getName] $chain [$flop getName] [expr {[llength $members] - 1}]]
+}
+global_connect
+
+# Time the edit with the extracted parasitics of the base. Reading them again drops the placement estimate of the
+# new nets, so those count without wire until repair estimates each net that it changes.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $base_dir/final/${design}_$corner.spef
+}
+report_corners "eco: edited, new nets without wire"
+report_checks -path_delay max -corner slow -digits 3 > $stage_dir/edited_setup.rpt
+report_checks -path_delay min -corner fast -digits 3 > $stage_dir/edited_hold.rpt
+
+# Repair slew and capacitance on the new nets alone. Every net without a new cell is held, so that repair cannot
+# buffer it.
+set new_set {}
+foreach inst $added {
+  dict set new_set $inst 1
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch]} continue
+  set free 0
+  foreach iterm [$net getITerms] {
+    if {[dict exists $new_set [$iterm getInst]]} {
+      set free 1
+      break
+    }
+  }
+  if {!$free} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+# Bar the delay cells as well as the weak buffers until hold repair, because slew repair took dlymetal6s2s_1 and
+# clkdlybuf4s18_2 for buffers on the rounding paths.
+set slow_buffers {
+  sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6
+  sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+  sky130_fd_sc_hd__dly* sky130_fd_sc_hd__clkdly*
+}
+set_dont_use $slow_buffers
+repair_design -slew_margin 30 -cap_margin 20
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+report_corners "eco: slew repaired"
+
+# Repair setup at the slow corner by sizing the new cells alone. Every cell of the base is held, so that no start
+# cell moves and the frozen check needs no list of them.
+set held_insts {}
+foreach inst [$block getInsts] {
+  if {![dict exists $new_set $inst] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_insts $inst
+  }
+}
+
+# The incremental router can stop setup repair with GRT-0703 on a pin that a resize moved. The moves made so far
+# stand, and hold repair and the reports still run.
+if {[catch {repair_timing -setup -setup_margin $setup_margin -sequence sizeup -skip_pin_swap -skip_gate_cloning \
+  -skip_buffering -skip_buffer_removal} message]} {
+  puts "eco: setup repair stopped: $message"
+}
+foreach inst $held_insts {
+  $inst setDoNotTouch 0
+}
+
+# Repair hold at the fast corner, which only adds delay cells in front of the endpoints
+unset_dont_use $slow_buffers
+repair_timing -hold -hold_margin $hold_margin
+report_corners "eco: repaired"
+report_checks -path_delay max -corner slow -digits 3 > $stage_dir/repaired_setup.rpt
+
+# legalize with every unchanged cell locked
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+global_connect
+
+# Count the change, and list it for the frozen check of sign-off
+set cells_added 0
+set cells_moved 0
+set changes [open $stage_dir/eco_changes.txt w]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    incr cells_added
+    puts $changes "added [[$inst getMaster] getName] $name"
+  } elseif {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    incr cells_moved
+    puts $changes "moved [[$inst getMaster] getName] $name"
+  }
+}
+dict for {name place} $before {
+  if {[$block findInst $name] eq "NULL"} {
+    puts $changes "removed [lindex $place 0] $name"
+  }
+}
+close $changes
+puts "eco: $cells_added cells added, $cells_moved moved or resized, $removed_cells removed"
+expect [expr {$cells_added + $cells_moved <= $change_limit}] "cells added and moved, [expr {$cells_added + $cells_moved}] of $change_limit allowed"
+
+# Take the wires off every net of a new, resized or moved cell, and off every rewired net
+proc unroute_nets {nets} {
+  foreach net $nets {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
+      dict set touched [[$iterm getNet] getName] 1
+    }
+  }
+}
+set reroute {}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    lappend reroute $net
+  }
+}
+unroute_nets $reroute
+puts "eco: [llength $reroute] nets to route again"
+global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
+global_connect
+
+# Route the changed nets. The router can stop with DRT-1231 on a pin without an access point on a net that the ECO
+# did not touch. The wires of that net then come off too, and the router runs again.
+for {set attempt 1} {1} {incr attempt} {
+  set router_log $stage_dir/router_$attempt.log
+  if {![catch {tee -file $router_log [list detailed_route -output_drc $stage_dir/drc.rpt -verbose 1]} message]} break
+  set in [open $router_log]
+  set blocked [regexp -all -inline {Pin (\S+) does not have access point} [read $in]]
+  close $in
+  if {![llength $blocked] || $attempt == 3} {
+    error $message
+  }
+  foreach {- pin} $blocked {
+    unroute_nets [list [[sta::sta_to_db_pin [get_pins [string map {\\ {}} $pin]]] getNet]]
+    puts "eco: $pin has no access point, its net goes back to the router"
+  }
+}
+
+# repair the antennas of the rerouted nets
+for {set pass 1} {$pass <= 3 && [check_antennas] > 0} {incr pass} {
+  repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+  global_connect
+  detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+}
+set antenna_nets [check_antennas -report_file $stage_dir/antenna.rpt]
+expect [expr {$antenna_nets == 0}] "$antenna_nets antenna nets"
+
+# Fill again, as the final stage does. The fill takes no padding, so the padding of the tie cells comes off first.
+set_placement_padding -masters $tie_cell -left 0 -right 0
+set decap_cells {
+  sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
+}
+set fill_cells {sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+filler_placement -prefix FILL_ [concat $decap_cells $fill_cells]
+global_connect
+check_placement
+
+# Write the database, DEF and netlist before extraction, which drops the router's patches.
+write_db $stage_dir/$design.odb
+write_def $stage_dir/$design.def
+write_verilog -remove_cells [concat $decap_cells $fill_cells $tap_cell] $stage_dir/$design.v
+write_sdc -no_timestamp $stage_dir/$design.sdc
+puts "eco: database, DEF, netlist and SDC written"
+
+# extract each corner
+define_process_corner -ext_model_index 0 X
+set rc_rules_nom [file join [file dirname $rc_rules_max] rules.openrcx.sky130A.nom.calibre]
+foreach {corner rules} [list slow $rc_rules_max typical $rc_rules_nom fast $rc_rules_min] {
+  extract_parasitics -ext_model_file $rules
+  write_spef $stage_dir/${design}_$corner.spef
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $stage_dir/${design}_$corner.spef
+}
+report_corners "eco: routed"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -corner slow -fields {slew capacitance fanout} -digits 3 > $stage_dir/worst_setup.rpt
+report_checks -path_delay min -corner fast -fields {slew capacitance fanout} -digits 3 > $stage_dir/worst_hold.rpt
+finish_stage eco

@@ -1,0 +1,43 @@
+# Rounding ECO: synthesis of the patched copy, the edit of the base database, GDS
+
+ECO_BUILD      ?= build/eco
+ECO_SRC        ?= $(ECO_BUILD)/src
+ECO_SRC_TARGET ?= eco-src
+
+.PHONY: eco-synth eco eco-gds
+
+eco-synth: $(ECO_BUILD)/synth/$(DESIGN).v
+eco: $(ECO_BUILD)/final/$(DESIGN).odb
+eco-gds: $(ECO_BUILD)/final/$(DESIGN).gds
+
+# The patched copy is made by its own target, so its files are hashed when the recipe runs.
+$(ECO_BUILD)/synth/inputs.sha256: $(ECO_SRC_TARGET) FORCE
+	@mkdir -p $(@D)
+	@sha256sum flow/config.tcl flow/synth.tcl $(ECO_SRC)/design.json $(ECO_SRC)/rtl/*.v | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco-synth: inputs changed"; fi
+
+# The copy's design.json names its files from the project root.
+$(ECO_BUILD)/synth/$(DESIGN).v: $(ECO_BUILD)/synth/inputs.sha256
+	@echo "eco-synth: yosys on $(ECO_SRC), log in $(@D)/synth.log"
+	@RTL_FILES="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SRC)/design.json)" \
+	  STAGE_DIR=$(@D) $(YOSYS) -c flow/synth.tcl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	@grep -A2 "Chip area" $(@D)/stat.txt
+
+eco_final_INPUTS := $(FLOW_COMMON) flow/eco.tcl scripts/eco_cones.py $(wildcard constraints/*.sdc) \
+                    $(BUILD)/synth/$(DESIGN).v $(BUILD)/final/$(DESIGN).odb $(ECO_BUILD)/synth/$(DESIGN).v
+
+$(ECO_BUILD)/final/inputs.sha256: $(BUILD)/final/$(DESIGN).odb $(ECO_BUILD)/synth/$(DESIGN).v FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(eco_final_INPUTS) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco: inputs changed"; fi
+
+# The base database's SPEF files are written beside it by the final stage.
+$(ECO_BUILD)/final/$(DESIGN).odb: $(ECO_BUILD)/final/inputs.sha256
+	@echo "eco: openroad on $(BUILD)/final/$(DESIGN).odb, log in $(@D)/eco.log"
+	@STAGE_DIR=$(@D) ECO_BASE_DIR=$(BUILD) ECO_BASE_NETLIST=$(BUILD)/synth/$(DESIGN).v ECO_NETLIST=$(ECO_BUILD)/synth/$(DESIGN).v \
+	  $(OPENROAD) -no_init -exit flow/eco.tcl 2>&1 | tee $(@D)/eco.log | grep --line-buffered "^eco\|^check:\|^\[INFO DRT-0199\]\|^Error\|ERROR"
+
+$(ECO_BUILD)/final/$(DESIGN).gds: $(ECO_BUILD)/final/$(DESIGN).odb scripts/stream_gds.py
+	@echo "eco-gds: klayout, log in $(@D)/gds.log"
+	@$(KLAYOUT) -b -r scripts/stream_gds.py -rd tech=$(PLATFORM_DIR)/sky130hd.lyt -rd def=$(@D)/$(DESIGN).def \
+	  -rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_FILES)" -rd top=$(DESIGN) -rd out=$@ 2>&1 | tee $(@D)/gds.log | grep --line-buffered "^stream_gds:"

@@ -1,0 +1,58 @@
+Run 11: first trial of the rounding ECO on the signed-off database
+==================================================================
+
+The ECO stage (`make eco`, flow/eco.tcl with scripts/eco_cones.py, 4 threads) edited a copy of the
+database of run 08 with the netlist of eco/round.patch. It compares the base and patched netlists
+register by register, proves alike endpoints equal with ABC, copies only the changed cones into the
+database and proves every new function against the patched netlist before editing. The interpolator
+banks get an incrementer on their old inputs, because a copy of the patched adder came to about 290
+gates. The new flop (settings.round_reg) takes the clock leaf of its nearest neighbour and joins chain
+5, which leaves six chains of 666 flops and two of 665. `eco-synth` took 1 minute 49 seconds and `eco`
+19 minutes 22 seconds.
+
+30 endpoints changed (28 interpolator output bits and 2 CORDIC angle bits). The stage added 160 cells
+(122 gates, the flop, 25 hold delay cells and 12 slew buffers), moved 4 and resized 5, 165 of the 300
+that the specification allows. The router finished with no violation and no antenna net after one
+antenna pass.
+
+`signoff run --only frozen,equiv,rtl,slack,routing,drc,lvs,antenna` on a scratch copy of the ECO
+configuration gave:
+
+::
+
+   PASS  equiv, antenna, routing, lvs, drc
+   PASS  rtl (against the patched RTL; 6 points rest on random cycles)
+   PASS  frozen 8 of 8 (outline, pins, pin order, clock tree and placement, with the new flop and
+         four resized base gates excepted)
+   FAIL  slack: setup at ss_100C_1v60 -1.370 ns on 24 endpoints, TNS -17.5 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base (run 08)
+     - ECO trial
+   * - Setup slack, ss_100C_1v60, func
+     - +0.188 ns
+     - -1.370 ns
+   * - Hold slack, ff_n40C_1v95
+     - +0.065 ns
+     - +0.100 ns
+   * - Cells added / moved / resized / removed
+     - 
+     - 160 / 4 / 5 / 0
+
+The interpolator output path keeps only about 0.5 ns at sign-off in the base database, not the 1.5 ns
+that the flow's max_delay bound was meant to hold: on the worst path the base sum bit arrives at 13.90
+ns against a required time of 14.40 ns at limit_blend.value[14]. The bound is taken to leave out the
+setup uncertainty and the OCV derate that sign-off applies, but this was not confirmed. The incrementer
+then adds four gate levels (two and4, an and2 and an xor), about 1.9 ns at the slow corner, and setup
+repair may only size the new cells, since moving base cells breaks the frozen placement.
+
+Next: hold a reserve on that path that counts the uncertainty and derates (a base change, so the base
+must sign off again), and add the half through one half-adder row in front of the existing adder, which
+is one gate level, in place of the incrementer. Not done in this trial: the electrical check (the flow
+reports 36 pins over the 0.75 ns slew limit by up to 0.03 ns on new nets), the scan shift simulation
+with the new flop, and a hold repair restricted to new endpoints (the 25 delay cells may sit on base
+paths, since the base hold at the fast corner, 0.065 ns, is below the stage's 0.1 ns margin). The
+except list of [frozen] names base gates that slew repair resized, which can differ from run to run.

@@ -56,7 +56,11 @@ r10). The base revision is therefore signed off. The design is one flat level, s
 hierarchy does not apply.
 
 Open: the rounding ECO. Its RTL and test patch (eco/round.patch, `make eco-src eco-bench`) passes the
-bench, coverage and mutants, and its layout stage is not written yet. At 12 bits the worst colour error
+bench, coverage and mutants. Its layout stage (`make eco-synth eco eco-gds`) edits the base database
+with 160 added cells and passes equiv, rtl, frozen, routing, antenna, LVS and DRC, but misses setup by
+1.37 ns on the interpolator output (run r11). The base keeps only about 0.5 ns there at sign-off, so
+the base reserve and the ECO's adder structure are the next work, and the ECO revision is not signed
+off. At 12 bits the worst colour error
 over random in-gamut colours is 2.1 to 3.0 dE_ITP, and the compressor leaves colours more than four
 times beyond the boundary outside it (see the specification's Accuracy section).
 
@@ -89,6 +93,7 @@ The test command, which CI runs through `.ci/run`, is:
 | `make checks` | the project's own checks on the final database |
 | `make signoff` | the whole flow to GDS, `signoff run` and the own checks, about two hours, outside CI |
 | `make eco-src`, `eco-bench` | the rounding ECO's patched copy of the sources in build/eco/src, and its bench sign-off |
+| `make eco-synth`, `eco`, `eco-gds` | synthesis of the patched copy, the ECO stage on the base database into build/eco/final, and its GDS |
 | `make images` | the layout picture and the IR drop map for a run record, from the final database and sign-off's reports |
 
 build/ may be a link to a folder outside the checkout. A stage reruns only when the content of its
