@@ -108,7 +108,7 @@ A dash marks a figure that the stage does not give.
      - 0
      - 2,604,211
    * - r11 first rounding ECO trial on the database of r08
-     - (work tree after da7d1ab)
+     - 4012fb4
      - ECO database, partial sign-off
      - -1.370
      - -17.5
