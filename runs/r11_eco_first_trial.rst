@@ -42,16 +42,16 @@ configuration gave:
      - 
      - 160 / 4 / 5 / 0
 
-The interpolator output path keeps only about 0.5 ns at sign-off in the base database, not the 1.5 ns
-that the flow's max_delay bound was meant to hold: on the worst path the base sum bit arrives at 13.90
-ns against a required time of 14.40 ns at limit_blend.value[14]. The bound is taken to leave out the
-setup uncertainty and the OCV derate that sign-off applies, but this was not confirmed. The incrementer
-then adds four gate levels (two and4, an and2 and an xor), about 1.9 ns at the slow corner, and setup
-repair may only size the new cells, since moving base cells breaks the frozen placement.
+The base database keeps the reserve on these paths. Timed in OpenSTA with the func SDC and the
+flow's slow-corner extraction, the interpolator output registers of run 08 have +1.469 ns (limit,
+value[9]) to +2.039 ns, and the boundary macro addresses +5.157 ns. The ECO's path is therefore about
+2.8 ns longer than the base path, far more than the four gate levels of the incrementer (two and4, an
+and2 and an xor) would take at the slow corner with short wires. The size of the new cells, their fanout
+and their places were not examined, and setup repair may only size the new cells, since moving base
+cells breaks the frozen placement.
 
-Next: hold a reserve on that path that counts the uncertainty and derates (a base change, so the base
-must sign off again), and add the half through one half-adder row in front of the existing adder, which
-is one gate level, in place of the incrementer. Not done in this trial: the electrical check (the flow
+Next: add the half through one row of half adders in front of the existing adder, which is one gate
+level, in place of the incrementer, and read the worst ECO paths cell by cell. Not done in this trial: the electrical check (the flow
 reports 36 pins over the 0.75 ns slew limit by up to 0.03 ns on new nets), the scan shift simulation
 with the new flop, and a hold repair restricted to new endpoints (the 25 delay cells may sit on base
 paths, since the base hold at the fast corner, 0.065 ns, is below the stage's 0.1 ns margin). The

@@ -58,9 +58,9 @@ hierarchy does not apply.
 Open: the rounding ECO. Its RTL and test patch (eco/round.patch, `make eco-src eco-bench`) passes the
 bench, coverage and mutants. Its layout stage (`make eco-synth eco eco-gds`) edits the base database
 with 160 added cells and passes equiv, rtl, frozen, routing, antenna, LVS and DRC, but misses setup by
-1.37 ns on the interpolator output (run r11). The base keeps only about 0.5 ns there at sign-off, so
-the base reserve and the ECO's adder structure are the next work, and the ECO revision is not signed
-off. At 12 bits the worst colour error
+1.37 ns on the interpolator output (run r11), where the base keeps 1.47 ns. The stage builds an
+incrementer after the existing adder there, and a single row of half adders in front of it is the next
+work. The ECO revision is not signed off. At 12 bits the worst colour error
 over random in-gamut colours is 2.1 to 3.0 dE_ITP, and the compressor leaves colours more than four
 times beyond the boundary outside it (see the specification's Accuracy section).
 
