@@ -51,8 +51,9 @@ and their places were not examined, and setup repair may only size the new cells
 cells breaks the frozen placement.
 
 Next: add the half through one row of half adders in front of the existing adder, which is one gate
-level, in place of the incrementer, and read the worst ECO paths cell by cell. Not done in this trial: the electrical check (the flow
-reports 36 pins over the 0.75 ns slew limit by up to 0.03 ns on new nets), the scan shift simulation
+level, in place of the incrementer, and read the worst ECO paths cell by cell.
+
+Not done in this trial: the electrical check (the flow reports 36 pins over the 0.75 ns slew limit by up to 0.03 ns on new nets), the scan shift simulation
 with the new flop, and a hold repair restricted to new endpoints (the 25 delay cells may sit on base
 paths, since the base hold at the fast corner, 0.065 ns, is below the stage's 0.1 ns margin). The
 except list of [frozen] names base gates that slew repair resized, which can differ from run to run.
