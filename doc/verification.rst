@@ -146,6 +146,21 @@ compressor on.
      - active words before the tables are loaded, flags through a table load, lines with valid-low gaps
        that carry stale data, and a new blanking code between frames
 
+The ECO revision's copy of the bench (``make eco-src``) adds two runs, and its model writes the ten
+cases above unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+   * - ``+test=rounding``
+     - tables loaded with round set, colours at hue 0xFFF0 and above, and interpolated values exactly at
+       and just below the half
+   * - ``+test=round_toggle``
+     - round changed right after the last active word of a frame, three times, so that each frame is
+       either rounded or truncated whole
+
 Results
 ~~~~~~~
 
@@ -199,6 +214,9 @@ files are written to build/checks/.
    * - scripts/measure.py
      - starting utilization and core aspect ratio
      - ``python3 scripts/measure.py``
+   * - scripts/capture_report.tcl
+     - distance from each SRAM read-data pin to the cells it drives (a report, with no verdict)
+     - ``STAGE_DIR=build/checks CAPTURE_DB=DATABASE openroad -no_init -exit scripts/capture_report.tcl``
 
 Four-state simulation
 ~~~~~~~~~~~~~~~~~~~~~
