@@ -191,10 +191,10 @@ Own checks
 ----------
 
 Sign-off does not trace scan chains, does not simulate in four states, counts only one level of
-registers in its clock figures and does not judge the outline. Four short scripts cover these, and a fifth
-reports how far the SRAM read data travels. Each check prints its progress, ends with ``CHECK PASS`` or ``CHECK FAIL`` and exits with 1 on a failure. A missing
-tool, file or report section, a line that cannot be read, a crash or a time-out fails the script. Work
-files are written to build/checks/.
+registers in its clock figures and does not judge the outline. Four short scripts cover these, and a
+fifth reports how far the SRAM read data travels. Each check prints its progress, ends with ``CHECK
+PASS`` or ``CHECK FAIL`` and exits with 1 on a failure. A missing tool, file or report section, a line
+that cannot be read, a crash or a time-out fails the script. Work files are written to build/checks/.
 
 .. list-table::
    :header-rows: 1
