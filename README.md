@@ -44,8 +44,8 @@ derate, so every macro path figure is an estimate.
 
 Closed: the specification, interface and review documents, the bit-exact reference model, the full
 RTL at SAMPLE_BITS 12, the self-checking testbench with ten runs, coverage and mutants in CI, the whole
-flow from synthesis to GDS, and the base revision's sign-off. CI (`make ci`) took 27 minutes from a
-clean checkout of 8b99ff8.
+flow from synthesis to GDS, and the base revision's sign-off. CI (`make ci`) took 24 minutes from a
+clean checkout of da7d1ab.
 
 `make signoff` ran from a clean checkout of 8b99ff8 (run r08) in 1 hour 41 minutes. Every sign-off
 check and the four own checks passed, but record failed, because runs/signoff.csv still held the
