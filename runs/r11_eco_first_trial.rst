@@ -50,8 +50,22 @@ and2 and an xor) would take at the slow corner with short wires. The size of the
 and their places were not examined, and setup repair may only size the new cells, since moving base
 cells breaks the frozen placement.
 
-Next: add the half through one row of half adders in front of the existing adder, which is one gate
-level, in place of the incrementer, and read the worst ECO paths cell by cell.
+The stage's own timing shows where the time goes: after the edit, with the new nets still unrouted,
+setup at the slow corner was -0.372 ns, slew repair on the new nets took it to -1.252 ns, setup repair
+of the new cells back to -0.891 ns, and routing left -1.370 ns. The new cells' places and drive
+strengths, and the slew buffers, are the first suspects.
+
+A second attempt tried to add the half through one row of half adders in front of the existing adder
+instead. The base netlist has no nets for that adder's two inputs. Only the adder's group generate
+terms are kept, and ABC merged the last compressor level with the adder's first level, so that no
+pair of nets gives the sum and carry words at bits 14 to 17, 23, 25, 27 and 29 of the limit bank and
+25 to 27 and 29 of the reciprocal bank. On a scratch synthesis with keep on those words, the row moved
+172 adder pins with about 73 gates, and all 46 functions were proved equal, but that needs a base
+netlist that keeps the words, and it was not taken through layout.
+
+Next: place and size the incrementer's cells against the slew limit rather than buffering afterwards,
+and weigh a base rebuild that keeps the adder's input words, which the base would then have to sign
+off again.
 
 Not done in this trial: the electrical check (the flow reports 36 pins over the 0.75 ns slew limit by up to 0.03 ns on new nets), the scan shift simulation
 with the new flop, and a hold repair restricted to new endpoints (the 25 delay cells may sit on base

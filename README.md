@@ -59,8 +59,9 @@ Open: the rounding ECO. Its RTL and test patch (eco/round.patch, `make eco-src e
 bench, coverage and mutants. Its layout stage (`make eco-synth eco eco-gds`) edits the base database
 with 160 added cells and passes equiv, rtl, frozen, routing, antenna, LVS and DRC, but misses setup by
 1.37 ns on the interpolator output (run r11), where the base keeps 1.47 ns. The stage builds an
-incrementer after the existing adder there, and a single row of half adders in front of it is the next
-work. The ECO revision is not signed off. At 12 bits the worst colour error
+incrementer after the existing adder there, and its slew buffers cost most of the time. A row of half
+adders in front of the adder would be one gate level, but the base netlist keeps no nets for the
+adder's inputs. The ECO revision is not signed off. At 12 bits the worst colour error
 over random in-gamut colours is 2.1 to 3.0 dE_ITP, and the compressor leaves colours more than four
 times beyond the boundary outside it (see the specification's Accuracy section).
 
