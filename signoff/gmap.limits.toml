@@ -66,3 +66,9 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 44
+
+# outline at RTL freeze: 46% starting utilization gives a 2,799.10 by 1,868.64 um core in a 2,821.18 by 1,890.40 um die
+[[goal]]
+figure = "die_area_um2"
+min = 5280000
+max = 5334000
