@@ -187,6 +187,84 @@ The workload run also prints two figures, which sign-off records as ``bench_pixe
      - rising edges from the edge that samples a word to the edge at which the receiver samples it
      - at most 44
 
+Mutants
+-------
+
+Sign-off's mutants item draws 30 mutants over the whole RTL and 20 more in its control logic, runs the ten
+bench runs on each, and counts a mutant as caught when a run fails or hangs. It prints every survivor as a
+note and lists all mutants with their verdicts in mutants/mutants.csv of its report folder. Run r08 caught
+28 of the 30 and 19 of the 20. The same three survivors come back from the sources of that run with the
+default seed (``signoff run -j 4 signoff/gmap.toml --only lock,design,bench,mutants``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Draw
+     - Change
+     - Place
+   * - 2
+     - all
+     - ``packet_open`` stuck at 1
+     - rtl/gmap_packet.v, line 144
+   * - 11
+     - all
+     - ``flag_word[STAGE_COMPRESS][0] & ~flag_word[STAGE_COMPRESS][3]`` stuck at 1 in ``active_compress``
+     - rtl/gmap.v, line 97
+   * - 91
+     - control
+     - ``cancel`` stuck at 0 in ``word_active | cancel``, which drives ``stop``
+     - rtl/gmap_packet.v, line 229
+
+No input sequence after a reset tells any of the three apart from the design at the ports, so no test can
+catch them, and the RTL is left as it is. The arguments below rest on reading the RTL. No formal proof of
+them has been run.
+
+CRC preset
+~~~~~~~~~~
+
+The CRC register (rtl/gmap_packet.v, lines 146 to 154) takes the next CRC on a good header or a payload
+word. Otherwise it is preset to FFFFFFFF when no packet is open or the word is valid. Mutant 2 removes the
+first condition, so the register is preset on valid words only and holds its value through idle cycles in
+RECEIVE_HEADER and RECEIVE_SKIP.
+
+That value is already FFFFFFFF. The receiver enters these two states only at reset or on a valid word that
+is neither a good header nor a payload word (a plain word, a dropped header, a CRC word or the last word of
+a skipped packet), and that word presets the CRC at the same edge. While the receiver stays in them, every
+valid word presets it again. The preset that the mutant removes therefore writes the value that the
+register already holds.
+
+Cancel during issue
+~~~~~~~~~~~~~~~~~~~
+
+Mutant 91 takes ``cancel`` out of ``stop``, so a cancel no longer ends the issue of a packet in
+APPLY_ISSUE (lines 231 and 239). A cancel in APPLY_SETTLE still counts (lines 240 and 242).
+
+A table unit sets ``load_cancel`` one edge after a write meets the read of an active word
+(rtl/gmap_curve.v, line 149, and rtl/gmap_boundary.v, line 114). The last such read is made at the output
+encode stage, stage 38. The applier enters APPLY_ISSUE only from APPLY_WAIT through ``start``, which needs
+``quiet`` (line 96). By then 43 edges have passed since the last active word was in the input register,
+so all of its reads and cancels are over. During the issue, the next active word sets ``word_active`` at
+the edge at which it enters the input register, and the issue stops at that edge. Its first read, at the
+linearize stage, can raise a cancel only one edge later, when the applier is already in APPLY_SETTLE.
+``cancel`` is therefore 0 in every cycle in APPLY_ISSUE.
+
+Compressor clock enable
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``active_compress`` opens the clock gate of the first compressor stage and, through ``active_ratio`` to
+``active_scale``, those of the four stages after it (rtl/gmap_compress.v). Mutant 11 leaves only the packet
+term, so the gates also open for idle and blanking words. These extra loads fill the compressor's registers
+with the data of inactive words, and nothing reads it.
+
+An active word reloads each stage from the stage before it at the edge at which it passes, and ``gain`` and
+``compress_enable`` are the same in the design and the mutant, so the values that the word carries do not
+depend on what was loaded in between. The ICtCp-to-LMS matrix samples ``ct_compressed`` and
+``cp_compressed`` only when ``active_ictcp_to_lms`` is set. That flag is taken at STAGE_ICTCP_TO_LMS, five
+edges after STAGE_COMPRESS and thus one edge after the same word loaded the compressor's output registers.
+An inactive word leaves with the blanking code whatever its data (rtl/gmap_output.v, line 49). The mutant
+changes only the power that the gating saves.
+
 Own checks
 ----------
 
