@@ -42,7 +42,10 @@ Every sign-off check passed except record:
 
 The figures in runs/signoff.csv were those of run 06, before RTL freeze. The netlist of the frozen RTL
 has 2,446 endpoints under the SDC's exceptions in place of 2,464, and the record's tolerance does not
-cover that count. The cause of the 18 fewer endpoints was not traced. The lock check had nothing to
+cover that count. The 18 are antenna diode pins, not the registers that f6663fc removed, which have no
+reset. Both exceptions on rst_n count the pins that it reaches in mode shift, which are the same 1,158
+register and port pins in both runs but 69 diode pins in run 06 and 60 here (2 × 9 = 18, from the
+shift-mode timing reports of run 06 and of run 10 on this database). The lock check had nothing to
 compare because the clone stood alone, and it passes in the working checkout. The four own checks
 passed: the four-state simulation, the scan shift through 8 chains of 665 or 666 flops, the clock
 report and the floorplan measurements.

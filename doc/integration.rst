@@ -1,0 +1,298 @@
+Baboon-GMAP integration
+=======================
+
+Baboon-GMAP is a flat hard block in the sky130hd library, 2,821.18 by 1,890.40 µm, with ten
+sky130_sram_1kbyte_1rw1r_32x256_8 macros inside. It takes one pixel per clock at 90 MHz on the west
+edge and returns it 43 cycles later on the east edge. You place two copies in the chip, one per output
+path, and every figure below is for one copy. What the block does at its ports is given in the
+Baboon-GMAP interface, and how it is built in the Baboon-GMAP specification.
+
+Figures name the run that made them (runs/). Runs r08 to r10 are the sign-off of the base revision on
+one database, and run r11 is the first trial of the ECO revision.
+
+Revisions
+---------
+
+The block ships in two revisions with the same ports, pin positions, outline, supply grid and latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base revision
+     - ECO revision
+   * - Boundary hue and interpolator output
+     - truncated
+     - rounded half up while round is 1, truncated while it is 0
+   * - CONTROL (settings register 0) bit 2, round
+     - written and ignored
+     - stored in settings.round_reg, 0 after reset
+   * - Scan chain 5
+     - 665 flops
+     - 666 flops (run r11)
+   * - Sign-off
+     - signed off (runs r08 to r10)
+     - not signed off, setup misses by 1.37 ns at ss_100C_1v60 (run r11)
+
+With round at 0 the ECO revision gives exactly the results of the base revision. No port, status output
+or register read-back shows which revision a block is, and the interface document names no revision
+identifier. In operation the revisions differ only in their output samples while compress_enable and
+round are both 1, and then only where the rounded limit or reciprocal changes the compressor's gain or
+clamp. In scan test, chain 5 of the ECO revision is one flop longer, so a marker shifted through it
+arrives one cycle later at ``scan_out[5]``. You must therefore keep track of which views you placed. The
+ECO revision's netlist contains the register settings.round_reg, and the base netlist does not.
+
+Views
+-----
+
+``make views`` writes the base revision's views to build/gmap/views/, and ``make eco-views`` writes
+the ECO revision's to build/eco/views/. Both folders hold the same set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - GDS
+     - the whole block with the macros and the standard cells
+   * - LEF
+     - abstract with the outline, the signal pins and the VDD and VSS pins on the met5 straps
+   * - Liberty
+     - mode func at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. Arcs that run through an SRAM are
+       marked as estimates.
+   * - Verilog
+     - the final netlist, once with supply pins and once without
+   * - SPEF
+     - one file for each of the three corners
+   * - SDC
+     - one file for each mode, func and shift
+
+The ECO revision is not signed off (run r11), so its views are not fit for the chip's sign-off until
+it is.
+
+Outline and keep-outs
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die (the block's outline)
+     - 2,821.18 by 1,890.40 µm
+   * - Core
+     - 2,799.10 by 1,868.64 µm, 11.04 µm inside the west and east edges and 10.88 µm inside the north
+       and south edges
+   * - Orientation
+     - long side west to east, inputs west, outputs east
+   * - Signal layers used inside
+     - met1 to met4
+   * - met5
+     - VDD and VSS straps from the west edge to the east edge over the whole block
+
+The block's signals use met1 to met4 and its straps cover met5 from edge to edge, so the top cannot
+route across it. The keep-outs inside the block (a 5 µm hard halo round each macro and soft blockages
+over the channels between the macro columns, given in the Baboon-GMAP specification, section Keep-outs
+and macro pins) lie within the outline and ask nothing of you. The block's flow puts no halo outside the
+die. The north and south edges carry no pins, and the west and east edges carry the pins and the strap
+ends, so leave room there for the wires that join them.
+
+Ports
+-----
+
+All signal pins are met3 rectangles of 1.6 by 0.3 µm at the die edge, 5.44 µm (eight met3 tracks)
+apart, in the order of the Baboon-GMAP specification, section Pins. In run r08 the west pins run from
+``in_data[0]`` at y = 803.42 µm to ``clk`` at y = 1,086.98 µm, and the east pins from ``scan_out[0]``
+at y = 759.90 µm to ``out_valid`` at y = 1,130.50 µm. The LEF gives every position.
+
+Port budgets count from the mean arrival of the clock at the block's registers (see Clock). An input
+budget is the time that the outside may use after that edge, and an output budget is the time that the
+outside needs before the next one. The minimum of every budget is 0 ns. The block was timed with the
+drivers and loads below, so a weaker driver or a larger load needs the port timed again with the
+Liberty view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Edge
+     - Mode func
+     - Mode shift
+     - Driver or load
+   * - ``clk``
+     - in
+     - west
+     - 11.111 ns period
+     - 40 ns period
+     - sky130_fd_sc_hd__clkbuf_8
+   * - ``rst_n``
+     - in
+     - west
+     - asynchronous, held to 11.111 ns inside, no hold check
+     - held to 40 ns inside, no hold check
+     - sky130_fd_sc_hd__buf_2
+   * - ``test_mode``, ``scan_en``
+     - in
+     - west
+     - held at 0
+     - held at 1
+     - sky130_fd_sc_hd__buf_2
+   * - ``scan_in[7:0]``
+     - in
+     - west
+     - 4.4 ns
+     - 10.0 ns
+     - sky130_fd_sc_hd__buf_2
+   * - ``in_valid``, ``in_data[39:0]``
+     - in
+     - west
+     - 4.4 ns
+     - 4.4 ns
+     - sky130_fd_sc_hd__buf_2
+   * - ``out_valid``, ``out_data[39:0]``, ``out_status_*``
+     - out
+     - east
+     - 5.0 ns
+     - 5.0 ns
+     - 15 fF
+   * - ``scan_out[7:0]``
+     - out
+     - east
+     - 5.0 ns
+     - 10.0 ns
+     - 15 fF
+
+Every output is driven from a register. ``test_mode`` and ``scan_en`` are constants in both timed
+modes, so no path from them is timed, and they must settle well before the clock edges that use them.
+
+Clock
+-----
+
+``clk`` is the only clock. It runs at 90 MHz in operation and at 25 MHz in scan shift, never both at
+once. The pin is the northernmost on the west edge and drives one sky130_fd_sc_hd__clkbuf_16 at the
+root of the block's tree. The block's timing already holds 0.33 ns of setup uncertainty, 50 ps of
+hold uncertainty and 5% on-chip variation.
+
+To balance the chip's clock, deliver the edge to the ``clk`` pin earlier than to the neighbours'
+registers by the block's insertion delay, which is the mean arrival at its registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion delay
+     - Skew over registers
+     - Skew with macro clock pins
+   * - ss_100C_1v60
+     - 4.12 ns (run r08)
+     - 0.71 ns (run r08)
+     - 0.85 ns (run r08)
+   * - tt_025C_1v80
+     - 2.31 ns (run r10)
+     - not reported
+     - not reported
+   * - ff_n40C_1v95
+     - 1.52 ns (run r08)
+     - 0.26 ns (run r08)
+     - 0.32 ns (run r10)
+
+The slow and fast figures come from scripts/clock_report.tcl, and the typical insertion delay from
+sign-off's own clock figure. Runs r08 and r10 measured the same database.
+
+Reset
+-----
+
+``rst_n`` is active low and is the only reset. It clears the two stages of the reset synchronizer at
+once, and the synchronizer resets every other register synchronously, so ``clk`` must run while
+``rst_n`` is low. The block leaves reset on the second rising edge after ``rst_n`` rises, and the
+first word that it accepts is the one sampled at the third. No word is accepted during reset.
+
+A reset alone does the following:
+
+* Words in flight are lost. ``out_valid`` and ``out_data`` stay 0 until the first accepted word
+  leaves, 43 cycles after it was sampled.
+* The status outputs are 0 during reset, and the counters start again from 0.
+* Every setting returns to its default, so output_enable is 0 and the block is not ready.
+* The packet buffer is emptied, and a packet cut by reset is lost without being counted.
+* The tables become undefined, because a load may have been cut short.
+
+After every reset you must load all five tables in full, commit them and set output_enable before
+active words carry processed samples again. The Baboon-GMAP interface gives the full rules in its
+section Reset.
+
+Only the synchronizer sees ``rst_n`` asynchronously in operation. In ``test_mode`` the synchronizer
+is bypassed and ``rst_n`` drives the synchronous reset directly, so the tester controls it. Hold
+``rst_n`` at 1 while you shift.
+
+Test
+----
+
+Every flop except the two stages of the reset synchronizer lies on one of eight scan chains, which run
+from ``scan_in[k]`` on the west edge to ``scan_out[k]`` on the east edge. Shift with ``test_mode`` and
+``scan_en`` at 1 and ``clk`` at 25 MHz (mode shift). ``scan_en`` drives the scan enable of every flop
+and the test enable of every clock gate, so all gated registers shift. While ``test_mode`` is 1, the
+chip selects of the macros are held inactive, so scan never writes a table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Base revision (run r08)
+     - ECO revision (run r11)
+   * - 0 to 4
+     - 666 flops each
+     - 666 flops each
+   * - 5
+     - 665 flops
+     - 666 flops
+   * - 6 and 7
+     - 665 flops each
+     - 665 flops each
+
+The chain order is in the final netlist. scripts/scan_shift.py shifted a pattern through every chain
+of the base netlist at 25 MHz (run r08). It was not run on the ECO netlist, and no test patterns come
+with the block. Only the modes func and shift are timed, so no other setting of ``test_mode`` and
+``scan_en`` (capture with ``scan_en`` at 0, for example) has been timed.
+
+Supply
+------
+
+VDD and VSS arrive on horizontal met5 straps, 1.6 µm wide, that alternate at a pitch of 54.4 µm per
+pair and run from the west edge to the east edge. The block has 34 VDD straps, from y = 51.68 µm to
+y = 1,846.88 µm, and 35 VSS straps, from y = 24.48 µm to y = 1,874.08 µm. Connect both ends of every
+strap to the chip's grid. The macros join the same nets through their own rings.
+
+The block's static IR drop was judged with the supply ideal at every strap end, the workload activity
+and each macro at 5 mW. In run r09 it was 0.67% of 1.80 V (12.0 mV) on VDD and 0.70% (12.5 mV) on
+VSS, both estimates, at a block power of 149.9 mW (run r08, an estimate), or about 83 mA.
+
+The specification's limit is 3% per rail. The drops of the chip's grid and of the block add, so the
+block takes 0.67% of that limit on VDD and 0.70% on VSS, and leaves 2.33% (42.0 mV) on VDD and 2.30%
+(41.5 mV) on VSS for the chip's grid between its supply and the strap ends.
+
+Programming
+-----------
+
+Tables and settings reach the block only as CRC-checked packets in ``in_data`` during vertical
+blanking. After reset you load the four curve tables (256 words each) and the boundary table
+(512 words) in full, send a commit packet with the five word counts, and then write CONTROL with
+output_enable at 1. The Baboon-GMAP interface gives the packet format in its section Packets, the
+registers in Settings, the commit rule in Table loads and the least gap before active video in Packet
+timing. ``out_status_dropped``, ``out_status_error`` and ``out_status_applied`` show whether each
+packet was taken. The reference model's module model.tables builds the tables and packets that the
+testbench sends.
+
+CONTROL is written as one word, so you must repeat output_enable (bit 0) and compress_enable (bit 1)
+whenever you change round (bit 2). The base revision ignores bit 2, so the same packets serve both
+revisions. A CONTROL packet sent right after the last active word of a frame, with the least gap kept,
+changes the rounding from the next frame on, and every frame is either rounded or truncated whole.
+
+Estimates
+---------
+
+The SRAM's only Liberty view is characterized at the typical corner (TT_1p8V_25C) and is used at every
+corner with a 10% derate. The timing of every path to or from a macro pin, at every corner, in
+sign-off and in the Liberty views, is therefore an estimate, and so is the block power of 149.9 mW
+(run r08), whose macro share comes from that view. The static IR drop of 0.67% and 0.70% (run r09) is
+an estimate too, because it counts each macro at the 5 mW that the specification gives.
