@@ -111,8 +111,44 @@ Bench runs are the testbench runs of the Baboon-GMAP verification document, name
      - At each pair the read of an active word wins, the write is cancelled, and the packet counts as
        cut short, which the commit rule then catches.
      - bench run packets (packet ending too close to active video), control unit test
+   * - DR-15
+     - The rounding ECO's incrementers, read against the sky130 slow Liberty, cost 1.26 to 1.72 ns for a
+       NAND, NOR and XOR of size 1 on the interpolator output, where the tightest bank keeps 1.469 ns, and
+       the limit bank's fourth gate, which held the value at 0xFFF, needs 1.9 to 2.7 ns. The rounding
+       bit is not a net of the base netlist and arrives with the latest sum bit.
+     - serious
+     - The limit keeps its truncated value while its bit 15 is 1, which gives the outputs of a rounded
+       limit and needs no fourth gate. The incrementer is an AND, a NAND and an XNOR, sized on the
+       placed edit, and the carry is copied from the patched netlist's named rounding bit.
+     - ECO layout runs (runs/ records of the rounding ECO), bench run rounding
+   * - DR-16
+     - The ECO plan gave the CORDIC angle bits 0.728 ns of base slack, where an AND and an XOR of size 1
+       on bit 7 take 0.84 to 0.98 ns.
+     - minor
+     - The figure was wrong. The base database gives z_q[6] +4.47 ns and z_q[7] +5.69 ns at ss, so the
+       two gates fit. The plan's table now holds the measured slack.
+     - OpenSTA on the run r08 database, ECO layout runs (bank report of the CORDIC bits)
+   * - DR-17
+     - The plan said that the rounded bound reaches 2^S only when every node stands at 0xFFF8 or above,
+       but nodes 0xFFFF, 0xFFFF, 0xFFFF and 0 with both fractions at 1 overflow too.
+     - minor
+     - The condition is the exact interpolation reaching 0xFFF8, and the limit now holds from 0x8000 up,
+       which the specification states.
+     - bench run rounding (reciprocal probes with every limit node at 0xFFFF)
+   * - DR-18
+     - No case was thought to reach the top of the limit's range with rounding on, so a design that lets
+       the limit carry past 0xFFFF would pass.
+     - minor
+     - None needed: the reciprocal probes of bench run rounding hold every limit node at 0xFFFF with
+       chroma of 600 or more. A first patch whose limit wrapped failed that run with a red output
+       mismatch at cycle 4817.
+     - bench run rounding
 
 Findings that were checked and held: the latency sum of 43 cycles, the core area, the half-cycle read
 budget (about 4.5 ns after the derated clock-to-output), the input and output port budgets (6.4 ns and
 5.8 ns left), the boundary table's hue-parity split including the wrap from hue 31 to 0, and the static
-IR drop estimate. These rest on estimates until the placed and routed runs confirm them.
+IR drop estimate. These rest on estimates until the placed and routed runs confirm them. For the
+rounding ECO, the reading of its plan also checked that the patched RTL and model agree on 48,192 edge
+and 40,000 random interpolator vectors, that the hue rounding gives hue + 16 modulo 2^16 and takes
+0xFFF0 to 0xFFFF to node 0, that round at 0 gives the base results, that settings apply only after 43
+idle cycles, and that the new flop brings chain 5 from 665 to 666 flops.

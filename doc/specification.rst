@@ -822,11 +822,11 @@ a saturated reciprocal.
      - 76.9%
 
 Rounding
-^^^^^^^^
+''''''''
 
 Both revisions ship. The base revision ignores the round setting and truncates. The ECO revision
-stores the setting in one register of gmap_settings and rounds the hue and the interpolated output half
-up while it is 1. With round at 0 the ECO revision gives exactly the results of the base revision.
+stores the setting in one register of gmap_settings and rounds the hue and both interpolated fields
+half up while it is 1. With round at 0 the ECO revision gives exactly the results of the base revision.
 
 The 11 bits that form j and fh are
 
@@ -837,24 +837,75 @@ circle, and a hue that lies exactly half way goes up (0x0830 gives j = 1 and fh 
 gives fh = 1). The circle wraps, so every hue from 0xFFF0 to 0xFFFF goes to node 0 with fh = 0, and the
 lookup reads nodes 0 and 1 rather than 31 and 0.
 
-The output of each field is
+Each field is rounded at the last bit that the compressor reads: the reciprocal at bit 0 of its 16
+bits, and the limit at bit 16 - S, since the compressor keeps only its top S bits as the bound. With
+d = 0 for the reciprocal and d = 16 - S for the limit,
 
-  out = (sum + round x 2^(F + 5)) >> (F + 6)
+  out = (sum >> (F + 6)) + (round x bit (F + 5 + d) of sum) x 2^d
 
-With v_max the largest of the four nodes, the weights give sum <= v_max x 2^(F + 6), so the rounded
-output is at most floor(v_max + 1/2) = v_max. It therefore never exceeds the largest node, fits 16 bits
-and needs no clamp, and the added half still fits the 30-bit sum. Against the exact interpolation at
-the same fractions, the output error is -1 to 0 LSB when truncated and -0.5 to +0.5 LSB when rounded.
-The rounded hue lies within half a step (2^-12 of the circle) of the hue, where truncation leaves it up
-to one step below.
+Rounding the limit at its own bit 0 and then dropping d bits would leave the bound truncated, with a
+bias of 2^-(d+1) of its LSB. With v_max the largest of the four nodes, sum <= v_max x 2^(F + 6), so the
+rounded reciprocal is at most floor(v_max + 1/2) = v_max and needs no clamp. The rounded limit could
+carry past 0xFFFF when the exact interpolation reaches 0xFFF8 (every node at 0xFFFF, for instance), so
+the limit keeps its truncated value while its bit 15 is 1. Such a limit gives a bound of 2^(S-1) or
+more, and the compressor clamps Ct and Cp to -2^(S-1) and 2^(S-1) - 1 for every bound in that range, so
+the outputs are those of a rounded limit. Against the exact interpolation at the same fractions, the
+error of each field at the bits that are read is -1 to 0 LSB when truncated and -0.5 to +0.5 LSB when
+rounded, below a limit of 0x8000. The rounded hue lies within half a step (2^-12 of the circle) of the
+hue, where truncation leaves it up to one step below.
 
 Both steps fit in existing cycles, so the pipeline and the latency of 43 cycles are the same in both
 revisions. The hue is not rounded on the macro address path. While round is 1, the CORDIC starts its
 angle half a boundary hue step higher (64 units of z), so that it gives hue + 16 modulo 2^16, and the
 truncation in the lookup then yields h11. The address path therefore stays as it is, and hue bit 4,
-which the base netlist does not keep, needs no register. For the output, the half enters the sum and
-carry words of the hue reduction before edge 4 through one row of adders on bits F + 5 to F + 21, in
-front of the carry-propagate adder, which adds one gate level to that path.
+which the base netlist does not keep, needs no register. Each interpolator adds its rounding bit to
+the truncated sum before edge 4, as an incrementer behind the carry-propagate adder.
+
+ECO plan
+''
+
+The layout change edits the signed-off database and adds exactly one register. The registers whose
+next state changes are listed below, with the setup slack that each path had in the base database at
+ss_100C_1v60 (OpenSTA on the run r08 database with its own extraction and the func SDC).
+
+.. list-table:: Registers of the ECO revision
+   :header-rows: 1
+
+   * - Register
+     - Change
+     - Base slack at ss
+   * - settings.round_reg
+     - new, CONTROL bit 2, reset to 0
+     - (new)
+   * - boundary.reciprocal_blend.value[15:0]
+     - adds the rounding bit at bit 0
+     - +1.565 to +2.039 ns
+   * - boundary.limit_blend.value[15:4]
+     - adds the rounding bit at bit 4 while bit 15 is 0
+     - +1.469 to +1.771 ns
+   * - cordic.gen_stage[1].gen_iterate.z_q[7:6]
+     - adds round at angle bit 6
+     - +4.47 and +5.69 ns
+
+The limit's bits 3:0 have no register, because the compressor never reads them. Each interpolator bank
+gets an incrementer on its old register inputs. Its carry, round AND bit F + 5 + d of the sum, is a
+named net of the patched RTL (round_up), copied from the resynthesized netlist with the nets of the
+base adder's lower bits reused, so that it arrives with the old value. Every new bit is the old bit
+XNOR the NAND of the ANDs of the four-bit groups below it and of the bits below it in its own group
+with the carry, and for the limit the inverted bit 15 as one more NAND input. Each new bit is then an
+AND, a NAND and an XNOR behind the latest old bit. A NOR of four, the other way round, takes 0.5 to 0.8
+ns to rise at ss, about twice a NAND of four. With the added load on the adder outputs, the three
+levels take about 1.2 to 1.4 ns at ss against the 1.47 ns that the tightest bank keeps, so the result
+is judged on the placed and routed ECO. The CORDIC bits take round itself, which is static, so their
+XOR and AND sit on paths with more than 4 ns.
+
+The new register stands on an ungated leaf of clk beside the existing register nearest to the centroid
+of its loads, between the boundary banks and the CORDIC, and joins scan chain 5 after the chain flop
+nearest to it, so that chain 5 holds 666 flops and the chains stay at 665 or 666. Its input comes from
+the packet decoder's CONTROL write and has the whole cycle. New cells are placed at the mean of the pins
+that they connect, sized for setup with every base cell held except the gates that drive new cells,
+and repaired for slew and capacitance on new nets alone. Hold is repaired only on changed paths, with
+no margin beyond the SDC's hold uncertainty, so that no base path gets a delay cell.
 
 Soft-knee compressor
 ~~~~~~~~~~~~~~~~~~~~
@@ -1232,6 +1283,179 @@ scan shift never writes a table.
 
 Full scan uses eight chains, ``scan_in[7:0]`` on the west edge to ``scan_out[7:0]`` on the east edge. The
 scan ports stand in the RTL, with ``scan_out`` tied low until insertion.
+
+Size
+----
+
+The plan put the block at about 38,000 placed cells. That figure was an estimate made before the
+first synthesis, and the block came out larger. At ``SAMPLE_BITS`` 12, the smallest accepted value, it
+synthesizes to 63,748 cells and has 80,869 cells after routing, taps and fill aside (run r08). These
+figures replace the estimate, and the design was not changed to approach either of them. Most of the
+size lies in the parallel-prefix adders and carry-save trees that the period needs at the slow corner
+(run r01). Sign-off takes 76,000 as its planned size (the setting ``cells`` of the limits, twice the
+estimate) and holds the synthesized count, buffers and ties aside, to 1.5 times that, which is 114,000
+against 56,074 in run r08.
+
+The two tables below were generated by scripts/size_table.py (``python3 scripts/size_table.py --rst
+--build BUILD``) from the synthesized netlist, the final netlist and the final DEF of run r08.
+Registers, clock gates and macros carry the instance name of their unit in the top module. Every other
+cell is counted in the unit whose registers, macros or ports it feeds, or as shared when it feeds
+more than one. The top level holds the delay line of the valid bit and flags and the drivers of
+``scan_out``.
+
+.. list-table:: Synthesized cells per unit
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flip-flops
+     - Driving only unread kept wires
+   * - ``reset_sync``
+     - 2
+     - 2
+     - 0
+   * - ``input_register``
+     - 121
+     - 74
+     - 0
+   * - ``packet``
+     - 3,614
+     - 726
+     - 0
+   * - ``settings``
+     - 3,050
+     - 694
+     - 0
+   * - ``linearize``
+     - 2,974
+     - 302
+     - 873
+   * - ``rgb_to_lms``
+     - 3,030
+     - 89
+     - 272
+   * - ``pq_encode``
+     - 5,975
+     - 365
+     - 1,317
+   * - ``lms_to_ictcp``
+     - 2,780
+     - 151
+     - 233
+   * - ``cordic``
+     - 7,712
+     - 392
+     - 3,179
+   * - ``boundary``
+     - 5,824
+     - 335
+     - 545
+   * - ``intensity_line``
+     - 218
+     - 197
+     - 0
+   * - ``chroma_component_line``
+     - 295
+     - 274
+     - 0
+   * - ``chroma_line``
+     - 56
+     - 52
+     - 0
+   * - ``compress``
+     - 6,660
+     - 329
+     - 800
+   * - ``ictcp_to_lms``
+     - 2,327
+     - 143
+     - 301
+   * - ``pq_decode``
+     - 2,966
+     - 302
+     - 880
+   * - ``lms_to_target``
+     - 9,149
+     - 263
+     - 359
+   * - ``output_encode``
+     - 5,980
+     - 365
+     - 1,319
+   * - ``output_register``
+     - 230
+     - 67
+     - 0
+   * - top level
+     - 437
+     - 205
+     - 0
+   * - shared by several units
+     - 348
+     - 0
+     - 0
+   * - total
+     - 63,748
+     - 5,327
+     - 10,078
+
+The last column counts cells whose outputs reach nothing but wires of the prefix adders that the RTL
+marks to be kept (``group_generate`` in gmap_adder) and that no cell reads, each in the unit that holds
+the wire. Where ABC built an adder's carries from other gates, synthesis still drives the kept wire, and
+4,998 of these cells are buffers on such wires. The 10,078 cells serve no function, and 10,054 of them
+remain after routing. Removing them would change the frozen netlist, and the counts above include them.
+
+Placement removed 2,692 of the synthesized cells, 2,690 of them buffers, and the flow added the cells
+below. Counted on the stage databases of run r08, placement adds the timing-driven buffers, the port
+buffers, the SRAM input drivers, the tie cells and half of the repair buffers. The clock-tree stage,
+which also stitches the scan chains, adds the clock cells, the scan input buffers and 173 of the 194
+hold cells. Routing adds the antenna diodes and most of the remaining repair buffers and clones. Taps
+and end caps come with the floorplan, and fill with the final stage.
+
+.. list-table:: Cells after routing per origin
+   :header-rows: 1
+
+   * - Origin
+     - Cells
+   * - cells of the synthesized netlist
+     - 61,056
+   * - timing-driven global placement buffers (``place*``)
+     - 11,425
+   * - slew, capacitance and wire repair buffers (``wire*``, ``load_slew*``, ``max_cap*``)
+     - 1,012
+   * - setup repair clones and load splits (``clone*``, ``split*``)
+     - 30
+   * - port buffers (``input*``, ``output*``)
+     - 69
+   * - SRAM input drivers (``*.macro.PIN_driver*``)
+     - 154
+   * - tie cells, one per tied pin (``conb_1``)
+     - 2,061
+   * - scan input buffers (``scan_in_*_buffer*``)
+     - 8
+   * - macro clock pin buffers (``*_clk0_buffer*``, ``*_clk1_buffer*``)
+     - 20
+   * - clock tree buffers (``clkbuf_*``)
+     - 1,101
+   * - split clock gates (``*.gate_part*``)
+     - 202
+   * - clock tree dummy loads (``clkload*``)
+     - 401
+   * - clock pads of early leaves (``clock_pad_*``)
+     - 407
+   * - hold delay cells (``hold*``)
+     - 194
+   * - antenna diodes (``ANTENNA_*``)
+     - 2,729
+   * - total
+     - 80,869
+   * - well taps (``TAP_*``)
+     - 42,515
+   * - end caps (``PHY_EDGE_*``)
+     - 4,394
+   * - decap and fill (``FILL_*``)
+     - 241,458
+
 
 Floorplan
 ---------

@@ -42,22 +42,30 @@ diff -ruN a/model/boundary.py b/model/boundary.py
      pair = hue_node >> 1
      parity = hue_node & 1
      next_intensity = (intensity_node + 1) % INTENSITY_NODES
-@@ -59,7 +60,7 @@
+@@ -59,8 +60,9 @@
      return even, odd
  
  
 -def interpolate(sample_bits, corners, hue_fraction, intensity_fraction):
-+def interpolate(sample_bits, corners, hue_fraction, intensity_fraction, round_enable=0):
++def interpolate(sample_bits, corners, hue_fraction, intensity_fraction, round_enable=0, kept_bits=16):
      # corners: v(j, i), v(j, i1), v(j1, i), v(j1, i1)
++    # kept_bits: the output bits that the compressor keeps, the only bits that rounding changes
      fraction_bits = sample_bits - 4
      low_hue, high_hue = corners[0:2], corners[2:4]
-@@ -68,11 +69,13 @@
+     intensity_scale = 1 << fraction_bits
+@@ -68,11 +70,18 @@
      column_low = low_hue[0] * (intensity_scale - intensity_fraction) + low_hue[1] * intensity_fraction
      column_high = high_hue[0] * (intensity_scale - intensity_fraction) + high_hue[1] * intensity_fraction
      total = column_low * (hue_scale - hue_fraction) + column_high * hue_fraction
-+    if round_enable:
-+        total += 1 << (fraction_bits + HUE_FRACTION_BITS - 1)
-     return total >> (fraction_bits + HUE_FRACTION_BITS)
+-    return total >> (fraction_bits + HUE_FRACTION_BITS)
++    shift = fraction_bits + HUE_FRACTION_BITS
++    dropped = 16 - kept_bits
++    truncated = total >> shift
++    round_up = round_enable & (total >> (shift + dropped - 1)) & 1
++    # A limit keeps its truncated value from half its range up, where the compressor clamps alike for every bound
++    if dropped and truncated >> 15:
++        round_up = 0
++    return truncated + (round_up << dropped)
  
  
 -def lookup(sample_bits, read_node, hue, intensity_index):
@@ -67,13 +75,13 @@ diff -ruN a/model/boundary.py b/model/boundary.py
      next_hue = (hue_node + 1) % HUE_NODES
      next_intensity = (intensity_node + 1) % INTENSITY_NODES
      words = (
-@@ -83,6 +86,6 @@
+@@ -83,6 +92,6 @@
      )
      limits = [node_fields(word)[0] for word in words]
      reciprocals = [node_fields(word)[1] for word in words]
 -    limit = interpolate(sample_bits, limits, hue_fraction, intensity_fraction)
 -    reciprocal = interpolate(sample_bits, reciprocals, hue_fraction, intensity_fraction)
-+    limit = interpolate(sample_bits, limits, hue_fraction, intensity_fraction, round_enable)
++    limit = interpolate(sample_bits, limits, hue_fraction, intensity_fraction, round_enable, sample_bits)
 +    reciprocal = interpolate(sample_bits, reciprocals, hue_fraction, intensity_fraction, round_enable)
      return limit, reciprocal
 diff -ruN a/model/cases.py b/model/cases.py
@@ -130,10 +138,10 @@ diff -ruN a/model/cases.py b/model/cases.py
      bits = tables.SAMPLE_BITS
      fraction_bits = bits - 4
 +
-+    # With rounding, even probes sit exactly half an output LSB below the carry, which rounds up, and odd
++    # With rounding, even probes sit exactly half a kept LSB below the carry, which rounds up, and odd
 +    # probes one step lower, which rounds down.
-+    def short(step, index):
-+        return (1 << (fraction_bits + 5)) + (index % 2) * step if round_enable else step
++    def short(step, index, carry_bit):
++        return (1 << (carry_bit - 1)) + (index % 2) * step if round_enable else step
 +
      path = front_path(mode)
      used = set()
@@ -152,7 +160,7 @@ diff -ruN a/model/cases.py b/model/cases.py
              centre = (min(abs(ct), abs(cp)) // 2) << (16 - bits)
 -            limits = corners_below_carry(generator, weights, centre, fraction_bits + 6 + 16 - bits, 16)
 +            limits = corners_below_carry(generator, weights, centre, fraction_bits + 6 + 16 - bits,
-+                                         short(16, len(limit_probes)))
++                                         short(16, len(limit_probes), fraction_bits + 6 + 16 - bits))
              words = [boundary.node_word(limit, 0) for limit in limits]
              limit_probes.append((codes, dict(zip(nodes, words))))
          elif len(reciprocal_probes) < count and chroma >= 600 and max(abs(ct), abs(cp)) < 1000 \
@@ -161,7 +169,7 @@ diff -ruN a/model/cases.py b/model/cases.py
              centre = (ratio << (bits - 3)) // chroma
 -            reciprocals = corners_below_carry(generator, weights, centre, fraction_bits + 6, 1)
 +            reciprocals = corners_below_carry(generator, weights, centre, fraction_bits + 6,
-+                                              short(1, len(reciprocal_probes)))
++                                              short(1, len(reciprocal_probes), fraction_bits + 6))
              words = [boundary.node_word(boundary.FIELD_MAX, reciprocal) for reciprocal in reciprocals]
              reciprocal_probes.append((codes, dict(zip(nodes, words))))
          else:
@@ -337,7 +345,12 @@ diff -ruN a/rtl/gmap.v b/rtl/gmap.v
 diff -ruN a/rtl/gmap_bilinear.v b/rtl/gmap_bilinear.v
 --- a/rtl/gmap_bilinear.v
 +++ b/rtl/gmap_bilinear.v
-@@ -4,6 +4,7 @@
+@@ -1,9 +1,11 @@
+ // Bilinear node interpolator
+ module gmap_bilinear #(
+-  parameter SAMPLE_BITS = 14
++  parameter SAMPLE_BITS = 14,
++  parameter KEPT_BITS = 16
  ) (
    input  wire                   column_clk,
    input  wire                   output_clk,
@@ -345,53 +358,28 @@ diff -ruN a/rtl/gmap_bilinear.v b/rtl/gmap_bilinear.v
    input  wire [15:0]            even_low,
    input  wire [15:0]            even_high,
    input  wire [15:0]            odd_low,
-@@ -18,6 +19,7 @@
-   localparam SUM_WIDTH = FRACTION_BITS + 22;
-   localparam COLUMN_TERMS = FRACTION_BITS + 1;
-   localparam HUE_TERMS = 7;
-+  localparam HALF_BIT = FRACTION_BITS + 5;
- 
-   // Select the intensity terms of each column
-   wire [COLUMN_TERMS*COLUMN_WIDTH-1:0] even_terms;
-@@ -119,19 +121,35 @@
-     .carry (hue_partial_carry)
-   );
- 
-+  // Add half an output LSB while round is 1
-+  // The half enters the carry-save words through one row of adders from bit F + 5 up, so that it costs
-+  // one gate level in front of the adder instead of an incrementer behind it.
-+  wire [SUM_WIDTH-HALF_BIT-1:0] half_row = {{(SUM_WIDTH-HALF_BIT-1){1'b0}}, round};
-+  wire [SUM_WIDTH-HALF_BIT-1:0] rounded_sum;
-+  wire [SUM_WIDTH-HALF_BIT-1:0] rounded_carry;
-+
-+  gmap_csa_tree #(
-+    .WIDTH (SUM_WIDTH - HALF_BIT),
-+    .COUNT (3)
-+  ) half_tree (
-+    .terms ({half_row, hue_partial_carry[SUM_WIDTH-1:HALF_BIT], hue_partial_sum[SUM_WIDTH-1:HALF_BIT]}),
-+    .sum   (rounded_sum),
-+    .carry (rounded_carry)
-+  );
-+
-   wire [SUM_WIDTH-1:0] total;
- 
-   gmap_adder #(
-     .WIDTH (SUM_WIDTH)
-   ) hue_adder (
--    .a         (hue_partial_sum),
--    .b         (hue_partial_carry),
-+    .a         ({rounded_sum, hue_partial_sum[HALF_BIT-1:0]}),
-+    .b         ({rounded_carry, hue_partial_carry[HALF_BIT-1:0]}),
-     .carry_in  (1'b0),
-     .sum       (total),
+@@ -131,11 +133,19 @@
      .carry_out ()
    );
  
 -  // Truncate the interpolated value
-+  // Truncate the interpolated value, which rounds it while round is 1
++  // Truncate the interpolated value, and round it half up while round is 1
++  // Only the top KEPT_BITS bits are read downstream, so the rounding goes to their LSB. The rounding carry
++  // keeps its name, because the layout change builds its incrementer from it.
++  localparam DROPPED_BITS = 16 - KEPT_BITS;
    wire [15:0] truncated = total[SUM_WIDTH-1:FRACTION_BITS+6];
++  (* keep *) wire round_up = round & total[FRACTION_BITS+5+DROPPED_BITS];
++
++  // A limit keeps its truncated value from half its range up, where the compressor clamps alike for every
++  // bound, so that it never carries past the top code.
++  wire hold = (DROPPED_BITS != 0) && truncated[15];
  
    always @(posedge output_clk) begin
+-    value <= truncated;
++    value <= truncated + ({15'd0, round_up & ~hold} << DROPPED_BITS);
+   end
+ 
+ endmodule
 diff -ruN a/rtl/gmap_boundary.v b/rtl/gmap_boundary.v
 --- a/rtl/gmap_boundary.v
 +++ b/rtl/gmap_boundary.v
@@ -403,7 +391,13 @@ diff -ruN a/rtl/gmap_boundary.v b/rtl/gmap_boundary.v
    input  wire [15:0]            hue,
    input  wire [SAMPLE_BITS-1:0] intensity_index,
    input  wire                   load_valid,
-@@ -195,6 +196,7 @@
+@@ -191,10 +192,12 @@
+ 
+   // Interpolate both fields
+   gmap_bilinear #(
+-    .SAMPLE_BITS (SAMPLE_BITS)
++    .SAMPLE_BITS (SAMPLE_BITS),
++    .KEPT_BITS   (SAMPLE_BITS)
    ) limit_blend (
      .column_clk         (column_clk),
      .output_clk         (output_clk),
@@ -411,7 +405,7 @@ diff -ruN a/rtl/gmap_boundary.v b/rtl/gmap_boundary.v
      .even_low           (even_low_read[31:16]),
      .even_high          (even_high_read[31:16]),
      .odd_low            (odd_low_read[31:16]),
-@@ -209,6 +211,7 @@
+@@ -209,6 +212,7 @@
    ) reciprocal_blend (
      .column_clk         (column_clk),
      .output_clk         (output_clk),
