@@ -70,6 +70,19 @@ the ECO revision's to build/eco/views/. Both folders hold the same set.
 The ECO revision is not signed off (run r11), so its views are not fit for the chip's sign-off until
 it is.
 
+Each folder also holds gmap_pins.csv, the pin order that the floorplan reads (group, edge, layer, place
+on the edge from north to south, and pitch), and manifest.sha256 with the hash of every view. The
+targets read the final folder as it stands and build nothing, so run ``make gds`` or ``make eco-gds``
+first. The SDC files are the mode's constraints read on the final database and written back by
+OpenROAD, so each port delay names the register clock pin that stands for the mean clock arrival. The
+Liberty models time the block at its pins with the drivers and loads of mode func but no driver on
+``clk``, so the port budgets themselves are only in the SDC files. In both revisions a clock tree arc of
+every model takes its latency from an SRAM clock pin, so every model is marked as an estimate.
+``make views-check`` and ``make eco-views-check`` read every view back. OpenROAD reads the LEF, the three
+models, both netlists, the SPEF of each corner and the SDC of each mode, and KLayout reads the GDS. Both
+passed on the base database of runs r08 to r10 and on the ECO trial database of run r11, with no
+unconstrained endpoint in either mode.
+
 Outline and keep-outs
 ---------------------
 

@@ -48,8 +48,6 @@ set channel_min 60.0
 set strip_height 50.0
 set core_margin 10.0
 set macro_halo 5.0
-set pin_pitch 5.44
-set pin_layer_horizontal met3
 
 # Macro columns from west to east in stage order, each a pattern for the north copy and one for the south copy
 set macro_columns {
@@ -61,13 +59,8 @@ set macro_columns {
 }
 set row_orientations {R0 MX}
 
-# pins
-set west_pins {clk rst_n test_mode scan_en scan_in[7:0] in_valid in_data[39:0]}
-set east_pins {
-  out_valid out_data[39:0]
-  out_status_dropped[7:0] out_status_applied[7:0] out_status_error[2:0] out_status_ready
-  scan_out[7:0]
-}
+# Pin order, shared with chip integration
+set pin_order_file [file join [file dirname [file dirname [file normalize [info script]]]] constraints gmap_pins.csv]
 
 # taps and power grid
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1

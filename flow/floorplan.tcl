@@ -174,34 +174,74 @@ proc expand_pins {names} {
   return $result
 }
 
-# Place the pins of one edge in their written order from north to south, centred on the street.
-proc place_edge {names x layer center pitch} {
+# Read the pin order, one row for each port group
+proc read_pin_order {path} {
+  set in [open $path]
+  set header [gets $in]
+  if {[string trim $header] ne "group,edge,layer,order,pitch_um"} {
+    error "$path: unexpected header '$header'"
+  }
+  set rows {}
+  while {[gets $in line] >= 0} {
+    if {[string trim $line] eq ""} continue
+    set fields [split [string trim $line] ,]
+    lassign $fields group edge layer order pitch
+    if {[llength $fields] != 5 || $edge ni {west east} || ![string is integer -strict $order] || ![string is double -strict $pitch]} {
+      error "$path: unparsed line '$line'"
+    }
+    lappend rows $fields
+  }
+  close $in
+  return $rows
+}
+
+# Place the pins of one edge from north to south in their order, centred on the street. Each pin sits one pitch of its
+# group above the next.
+proc place_edge {rows x center} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
-  set track_origin [expr {[lindex [$grid getGridY] 0] / double($dbu)}]
-  set track_pitch [expr {([lindex [$grid getGridY] 1] - [lindex [$grid getGridY] 0]) / double($dbu)}]
-  set pins [expand_pins $names]
-  set y [expr {$center + ([llength $pins] - 1) * $pitch / 2.0}]
-  foreach pin $pins {
+  set orders [lsort -integer [lmap row $rows {lindex $row 3}]]
+  if {[llength [lsort -unique $orders]] != [llength $orders]} {
+    error "pin order repeats a place on one edge: $orders"
+  }
+  set pins {}
+  foreach row [lsort -integer -index 3 $rows] {
+    lassign $row group edge layer order pitch
+    foreach pin [expand_pins [list $group]] {
+      lappend pins [list $pin $layer $pitch]
+    }
+  }
+  set span 0.0
+  foreach entry [lrange $pins 0 end-1] {
+    set span [expr {$span + [lindex $entry 2]}]
+  }
+  set y [expr {$center + $span / 2.0}]
+  foreach entry $pins {
+    lassign $entry pin layer pitch
     if {[$::block findBTerm $pin] eq "NULL"} {
       error "no port $pin"
     }
+    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    set track_origin [expr {[lindex [$grid getGridY] 0] / double($dbu)}]
+    set track_pitch [expr {([lindex [$grid getGridY] 1] - [lindex [$grid getGridY] 0]) / double($dbu)}]
     set track_y [expr {$track_origin + round(($y - $track_origin) / $track_pitch) * $track_pitch}]
     place_pin -pin_name $pin -layer $layer -location [list $x $track_y] -pin_size {1.6 0.3} -force_to_die_boundary
     set y [expr {$y - $pitch}]
   }
-  return [llength $pins]
+  return [lmap entry $pins {lindex $entry 0}]
 }
 
 # place pins west and east
+set pin_rows [read_pin_order $pin_order_file]
 set street_center [expr {($south_y + $macro_height + $north_y) / 2.0}]
-set west_count [place_edge $west_pins 0.8 $pin_layer_horizontal $street_center $pin_pitch]
-set east_count [place_edge $east_pins [expr {$die_x1 - 0.8}] $pin_layer_horizontal $street_center $pin_pitch]
+set west_names [place_edge [lsearch -all -inline -index 1 $pin_rows west] 0.8 $street_center]
+set east_names [place_edge [lsearch -all -inline -index 1 $pin_rows east] [expr {$die_x1 - 0.8}] $street_center]
+set placed [concat $west_names $east_names]
+set distinct [llength [lsort -unique $placed]]
 set port_count [llength [$block getBTerms]]
-if {$west_count + $east_count != $port_count} {
-  error "pin order names [expr {$west_count + $east_count}] of $port_count ports"
+if {$distinct != $port_count || [llength $placed] != $port_count} {
+  error "pin order names [llength $placed] pins, $distinct of them distinct, for $port_count ports"
 }
-puts "floorplan: $west_count pins west, $east_count pins east"
+puts "floorplan: [llength $west_names] pins west, [llength $east_names] pins east"
 
 # insert taps and end caps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $endcap_cell -halo_width_x $macro_halo -halo_width_y $macro_halo
