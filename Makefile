@@ -18,7 +18,7 @@ export QT_QPA_PLATFORM := offscreen
 
 FLOW_COMMON      := flow/config.tcl flow/setup.tcl
 synth_INPUTS     := flow/config.tcl flow/synth.tcl $(RTL_FILES)
-floorplan_INPUTS := $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl $(BUILD)/synth/$(DESIGN).v
+floorplan_INPUTS := $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl constraints/gmap_pins.csv $(BUILD)/synth/$(DESIGN).v
 place_INPUTS     := $(FLOW_COMMON) flow/place.tcl $(wildcard constraints/*.sdc) $(BUILD)/floorplan/$(DESIGN).odb
 
 .PHONY: all synth floorplan place early check-floorplan cases bench ci checks signoff clean FORCE
@@ -68,6 +68,7 @@ early: $(BUILD)/place/$(DESIGN).odb
 include flow/backend.mk
 include flow/eco.mk
 include flow/eco_layout.mk
+include flow/views.mk
 
 # reference model and testbench
 cases:
@@ -89,11 +90,12 @@ checks: $(BUILD)/final/$(DESIGN).gds
 	STAGE_DIR=$(BUILD)/checks CAPTURE_DB=$(BUILD)/final/$(DESIGN).odb $(OPENROAD) -no_init -exit scripts/capture_report.tcl
 	python3 scripts/measure.py
 
-# full sign-off from a clean checkout, outside CI
-# The own checks run whatever sign-off finds, and the target then fails with sign-off's status.
+# Full sign-off of both revisions from a clean checkout, outside CI: the base to GDS, then the ECO on the base
+# database to its GDS. The own checks run whatever sign-off finds, and the target fails when either revision fails.
 signoff: $(BUILD)/final/$(DESIGN).gds
 	@status=0; $(SIGNOFF) run -j $(THREADS) signoff/$(DESIGN).toml 2>&1 | tee $(BUILD)/signoff.log || status=$$?; \
-	  $(MAKE) checks || status=1; exit $$status
+	  $(MAKE) checks || status=1; \
+	  $(MAKE) eco-signoff || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -4,7 +4,7 @@ ECO_BUILD      ?= build/eco
 ECO_SRC        ?= $(ECO_BUILD)/src
 ECO_SRC_TARGET ?= eco-src
 
-.PHONY: eco-synth eco eco-gds
+.PHONY: eco-synth eco eco-gds eco-checks eco-signoff
 
 eco-synth: $(ECO_BUILD)/synth/$(DESIGN).v
 eco: $(ECO_BUILD)/final/$(DESIGN).odb
@@ -41,3 +41,19 @@ $(ECO_BUILD)/final/$(DESIGN).gds: $(ECO_BUILD)/final/$(DESIGN).odb scripts/strea
 	@echo "eco-gds: klayout, log in $(@D)/gds.log"
 	@$(KLAYOUT) -b -r scripts/stream_gds.py -rd tech=$(PLATFORM_DIR)/sky130hd.lyt -rd def=$(@D)/$(DESIGN).def \
 	  -rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_FILES)" -rd top=$(DESIGN) -rd out=$@ 2>&1 | tee $(@D)/gds.log | grep --line-buffered "^stream_gds:"
+
+# the project's own checks on the ECO revision: the patched RTL with rounding on, and the edited database
+eco-checks: $(ECO_BUILD)/final/$(DESIGN).gds
+	python3 scripts/four_state.py --design $(ECO_SRC)/design.json --stim $(ECO_SRC)/tests/cases/rounding.stim \
+	  --build $(ECO_BUILD)/checks/four_state
+	python3 scripts/scan_shift.py $(ECO_BUILD)/final/$(DESIGN).v --build $(ECO_BUILD)/checks/scan
+	CLOCK_DB=$(ECO_BUILD)/final/$(DESIGN).odb CLOCK_REPORT_DIR=$(ECO_BUILD)/checks/clock \
+	  $(OPENROAD) -no_init -exit scripts/clock_report.tcl
+	@mkdir -p $(ECO_BUILD)/checks/capture
+	STAGE_DIR=$(ECO_BUILD)/checks/capture CAPTURE_DB=$(ECO_BUILD)/final/$(DESIGN).odb \
+	  $(OPENROAD) -no_init -exit scripts/capture_report.tcl
+
+# sign-off of the ECO revision, with its own checks run whatever sign-off finds
+eco-signoff: $(ECO_BUILD)/final/$(DESIGN).gds
+	@status=0; $(SIGNOFF) run -j $(THREADS) signoff/gmap_eco.toml 2>&1 | tee $(ECO_BUILD)/signoff.log || status=$$?; \
+	  $(MAKE) eco-checks || status=1; exit $$status

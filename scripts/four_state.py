@@ -34,6 +34,7 @@ def run(command, timeout, log):
 
 
 def main():
+    global BUILD
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--stim", default=str(ROOT / "tests" / "cases" / "flags.stim"),
                         help="stimulus file, one 48-bit word a cycle")
@@ -41,10 +42,14 @@ def main():
     parser.add_argument("--bad", action="store_true",
                         help="simulate a copy of gmap_packet whose status_applied register has lost its reset")
     parser.add_argument("--timeout", type=int, default=300, help="seconds for each tool")
+    parser.add_argument("--design", default=str(ROOT / "design.json"),
+                        help="design description whose files are simulated, named from the project root")
+    parser.add_argument("--build", default=str(BUILD), help="folder for the bench's files")
     arguments = parser.parse_args()
+    BUILD = Path(arguments.build)
 
     # collect sources
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads(Path(arguments.design).read_text())
     sources = [ROOT / name for name in design["files"]]
     if arguments.bad:
         original = ROOT / "rtl" / "gmap_packet.v"

@@ -184,13 +184,16 @@ def run(command, timeout, log):
 
 
 def main():
+    global BUILD
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", nargs="?", default=str(ROOT / "build" / "gmap" / "final" / "gmap.v"),
                         help="netlist with stitched chains")
     parser.add_argument("--cut", type=int, metavar="CHAIN",
                         help="simulate a copy of the netlist with the middle scan connection of this chain cut")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each tool")
+    parser.add_argument("--build", default=str(BUILD), help="folder for the bench's files")
     arguments = parser.parse_args()
+    BUILD = Path(arguments.build)
 
     netlist = Path(arguments.netlist)
     cells = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "sky130A" / "libs.ref" / "sky130_fd_sc_hd" / "verilog"
