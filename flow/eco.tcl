@@ -4,7 +4,6 @@ source [file join [file dirname [info script]] setup.tcl]
 set base_dir $::env(ECO_BASE_DIR)
 set base_netlist $::env(ECO_BASE_NETLIST)
 set eco_netlist $::env(ECO_NETLIST)
-set hold_margin 0.1
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_gate_area 0.06
 set change_limit 300
@@ -66,10 +65,19 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $removed_fill fill and decap cells removed"
 
-# Record every cell's master and place
+# Record every cell's master and place, and every net's pins
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
 }
 global_route -start_incremental
 
@@ -316,11 +324,22 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
 }
 puts "eco: [llength $chains] scan chains of [join [lmap members $chains {expr {[llength $members] - 1}}] {, }] flops"
 
-# Clock each new register from the leaf of its nearest neighbour on the same clock, move it beside that neighbour,
-# and stitch it into the shortest chain after the chain flop nearest to it.
+# Clock each new register from the leaf of the register on the same clock that stands nearest to the register's loads,
+# move it beside that register, and stitch it into the shortest chain after the chain flop nearest to it.
 foreach entry $new_registers {
   lassign $entry inst neighbours
-  lassign [dict get $location $inst] x y
+  set points {}
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {$load eq $inst} continue
+    if {[dict exists $location $load]} {
+      lappend points [dict get $location $load]
+    } else {
+      lappend points [lrange [$iterm getAvgXY] 1 2]
+    }
+  }
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points])}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points])}]
   set best ""
   foreach name $neighbours {
     set other [$block findInst $name]
@@ -339,7 +358,8 @@ foreach entry $new_registers {
   lassign [$best getLocation] x y
   $inst setLocation $x $y
   dict set location $inst [list $x $y]
-  puts [format "eco: %s clocked from %s beside %s" [$inst getName] [[[$best findITerm CLK] getNet] getName] [$best getName]]
+  puts [format "eco: %s clocked from %s beside %s at (%.1f, %.1f)" [$inst getName] [[[$best findITerm CLK] getNet] getName] \
+    [$best getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 
   set lengths [lmap members $chains {expr {[llength $members] - 1}}]
   set shortest [tcl::mathfunc::min {*}$lengths]
@@ -370,18 +390,65 @@ foreach entry $new_registers {
 }
 global_connect
 
-# Time the edit with the extracted parasitics of the base. Reading them again drops the placement estimate of the
-# new nets, so those count without wire until repair estimates each net that it changes.
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $base_dir/final/${design}_$corner.spef
+# Legalize the new cells with every base cell locked
+proc legalize_new_cells {before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 }
-report_corners "eco: edited, new nets without wire"
-report_checks -path_delay max -corner slow -digits 3 > $stage_dir/edited_setup.rpt
+legalize_new_cells $before
+
+# Time the edit with placement estimates on every net. Sign-off extraction of the routed result follows at the end.
+estimate_parasitics -placement
+report_corners "eco: edited, placement estimate"
+
+# Print when the carry of each incremented bank arrives
+proc report_carries {stage} {
+  foreach entry $::eco_carries {
+    lassign $entry bank reference
+    set net [edit_net $reference]
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]] -filter "direction == output"] {
+      puts [format "%s: carry of %s on %s arrives at %.3f ns" $stage $bank [$net getName] \
+        [tcl::mathfunc::max [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]]]
+    }
+  }
+}
+report_carries "eco: edited"
+
+# Print the worst setup slack at the slow corner of the moved endpoints of each register bank
+proc report_banks {stage} {
+  set worst {}
+  foreach connect $::eco_connects {
+    lassign $connect name pin
+    if {$name eq ""} continue
+    set bank [regsub {\\?\[\d+\\?\]_reg$} $name {}]
+    set sta_pin [get_pins -quiet "$name/$pin"]
+    if {[llength $sta_pin] != 1} {
+      error "eco: no single pin $name/$pin for the bank report"
+    }
+    set slack [get_property $sta_pin slack_max]
+    if {![dict exists $worst $bank] || $slack < [dict get $worst $bank]} {
+      dict set worst $bank $slack
+    }
+  }
+  dict for {bank slack} $worst {
+    puts [format "%s: %s worst setup slack %.3f ns" $stage $bank $slack]
+  }
+}
+report_banks "eco: edited"
+report_checks -path_delay max -corner slow -digits 3 -fields {slew capacitance fanout} > $stage_dir/edited_setup.rpt
 report_checks -path_delay min -corner fast -digits 3 > $stage_dir/edited_hold.rpt
 
-# Repair slew and capacitance on the new nets alone. Every net without a new cell is held, so that repair cannot
-# buffer it.
+# Hold every net without a new cell, so that repair can buffer no base net
 set new_set {}
 foreach inst $added {
   dict set new_set $inst 1
@@ -401,59 +468,110 @@ foreach net [$block getNets] {
     lappend held_nets $net
   }
 }
-# Bar the delay cells as well as the weak buffers until hold repair, because slew repair took dlymetal6s2s_1 and
-# clkdlybuf4s18_2 for buffers on the rounding paths.
+
+# Hold every base cell except the gates that drive a new cell, whose load the edit raised
+set loaded_drivers {}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach driver [$net getITerms] {
+      set other [$driver getInst]
+      if {[$driver isOutputSignal] && ![dict exists $new_set $other] && ![[$other getMaster] isBlock] &&
+          ![regexp {__(s?df|s?dl|conb)} [[$other getMaster] getName]]} {
+        dict set loaded_drivers $other 1
+      }
+    }
+  }
+}
+
+# Free the five gate levels in front of those as well, so that sizing can win back on the base adder what the
+# added load costs there
+set front [dict keys $loaded_drivers]
+for {set level 1} {$level <= 5} {incr level} {
+  set next {}
+  foreach inst $front {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      foreach driver [$net getITerms] {
+        set other [$driver getInst]
+        if {[$driver isOutputSignal] && ![dict exists $new_set $other] && ![dict exists $loaded_drivers $other] &&
+            ![[$other getMaster] isBlock] && ![regexp {__(s?df|s?dl|conb)} [[$other getMaster] getName]]} {
+          dict set loaded_drivers $other 1
+          lappend next $other
+        }
+      }
+    }
+  }
+  set front $next
+}
+puts "eco: [dict size $loaded_drivers] base gates that drive new cells, or lie up to five levels in front, may be resized"
+
+# Free their output nets too, so that repair can buffer or clone on the path to the new cells
+foreach inst [dict keys $loaded_drivers] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+    }
+  }
+}
+
+# Size the new cells for setup, with buffers and clones on their paths, repair slew and capacitance where that left a
+# net over the limits, and size again.
+# The incremental router can stop setup repair with GRT-0703 on a pin that a resize moved. The moves made so far
+# stand, and the later steps still run.
+proc size_for_setup {new_set loaded_drivers} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $new_set $inst] && ![dict exists $loaded_drivers $inst] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  if {[catch {repair_timing -setup -setup_margin $::setup_margin -sequence sizeup,buffer,clone -skip_pin_swap \
+    -skip_buffer_removal} message]} {
+    puts "eco: setup repair stopped: $message"
+  }
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+}
+size_for_setup $new_set $loaded_drivers
+report_corners "eco: sized"
+
+# Bar the delay cells and the weak buffers from slew repair, because it took dlymetal6s2s_1 and clkdlybuf4s18_2 as
+# buffers on the rounding paths.
 set slow_buffers {
   sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6
   sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
   sky130_fd_sc_hd__dly* sky130_fd_sc_hd__clkdly*
 }
 set_dont_use $slow_buffers
-repair_design -slew_margin 30 -cap_margin 20
+repair_design -slew_margin 10 -cap_margin 10
+unset_dont_use $slow_buffers
+report_corners "eco: slew repaired"
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    dict set new_set $inst 1
+  }
+}
+size_for_setup $new_set $loaded_drivers
+report_corners "eco: sized again"
+
+# Repair hold at the fast corner on the new paths alone, with no margin beyond the SDC's hold uncertainty
+repair_timing -hold -hold_margin 0.0
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
-report_corners "eco: slew repaired"
-
-# Repair setup at the slow corner by sizing the new cells alone. Every cell of the base is held, so that no start
-# cell moves and the frozen check needs no list of them.
-set held_insts {}
-foreach inst [$block getInsts] {
-  if {![dict exists $new_set $inst] && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend held_insts $inst
-  }
-}
-
-# The incremental router can stop setup repair with GRT-0703 on a pin that a resize moved. The moves made so far
-# stand, and hold repair and the reports still run.
-if {[catch {repair_timing -setup -setup_margin $setup_margin -sequence sizeup -skip_pin_swap -skip_gate_cloning \
-  -skip_buffering -skip_buffer_removal} message]} {
-  puts "eco: setup repair stopped: $message"
-}
-foreach inst $held_insts {
-  $inst setDoNotTouch 0
-}
-
-# Repair hold at the fast corner, which only adds delay cells in front of the endpoints
-unset_dont_use $slow_buffers
-repair_timing -hold -hold_margin $hold_margin
 report_corners "eco: repaired"
-report_checks -path_delay max -corner slow -digits 3 > $stage_dir/repaired_setup.rpt
+report_carries "eco: repaired"
+report_banks "eco: repaired"
+report_checks -path_delay max -corner slow -digits 3 -fields {slew capacitance fanout} > $stage_dir/repaired_setup.rpt
 
-# legalize with every unchanged cell locked
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+# legalize what repair added or resized
+legalize_new_cells $before
 check_placement
 global_connect
 
@@ -480,7 +598,14 @@ close $changes
 puts "eco: $cells_added cells added, $cells_moved moved or resized, $removed_cells removed"
 expect [expr {$cells_added + $cells_moved <= $change_limit}] "cells added and moved, [expr {$cells_added + $cells_moved}] of $change_limit allowed"
 
-# Take the wires off every net of a new, resized or moved cell, and off every rewired net
+# Stop here when only the placed edit is wanted
+if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "placement"} {
+  write_db $stage_dir/placed.odb
+  puts "eco: stopped after placement, as ECO_STOP asks"
+  exit
+}
+
+# Take the wires off every net of a new, resized or moved cell, and off every net whose pins changed
 proc unroute_nets {nets} {
   foreach net $nets {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -495,6 +620,11 @@ foreach inst [$block getInsts] {
     if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
       dict set touched [[$iterm getNet] getName] 1
     }
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && (![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [net_pins $net])} {
+    dict set touched [$net getName] 1
   }
 }
 set reroute {}

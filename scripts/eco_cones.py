@@ -355,6 +355,16 @@ class Miter:
             self.lines.append('\n'.join(cover))
         return names
 
+    def and_not(self, first, second):
+        name = f'x{len(self.lines)}'
+        self.lines.append(f'.names {first} {second} {name}\n10 1')
+        return name
+
+    def xor(self, first, second):
+        name = f'x{len(self.lines)}'
+        self.lines.append(f'.names {first} {second} {name}\n10 1\n01 1')
+        return name
+
     def pair(self, first, second, inverted=False):
         name = f'o{len(self.outputs)}'
         self.lines.append(f'.names {first} {second} {name}\n' + ('11 1\n00 1' if inverted else '10 1\n01 1'))
@@ -717,56 +727,140 @@ def main():
 
     built = []
 
-    def new_cell(master, inputs, output_pin):
+    def new_cell(master, inputs, output_pin, cells=built):
         index = next(counter)
-        built.append([f'eco_cell_{index}', master, [(output_pin, f'net eco_net_{index}')] + inputs])
+        cells.append([f'eco_cell_{index}', master, [(output_pin, f'net eco_net_{index}')] + inputs])
         return f'net eco_net_{index}'
 
     def and_tree(terms):
         while len(terms) > 1:
             groups = [terms[start:start + 4] for start in range(0, len(terms), 4)]
             terms = [group[0] if len(group) == 1 else
-                     new_cell(f'sky130_fd_sc_hd__and{len(group)}_1', list(zip('ABCD', group)), 'X') for group in groups]
+                     new_cell(f'sky130_fd_sc_hd__and{len(group)}_2', list(zip('ABCD', group)), 'X') for group in groups]
         return terms[0]
 
-    # Build each incrementer from ANDs of four bits, so that every carry is at most three gates deep behind the
-    # latest bit. The copied adders fold these carries into long chains.
+    # Registers of the ECO netlist by the value of their output, to find a carry that a register holds
+    register_outputs = {}
+    for name, (master, pins) in eco.cells.items():
+        if master == 'assign' or not library.sequential(master):
+            continue
+        for pin in library.outputs(master):
+            if pin in pins and pins[pin] in eco_values:
+                register_outputs.setdefault(eco_values[pins[pin]], f'pin {{{database_name(name)}}} {pin}')
+
+    # Nets of the ECO netlist by value, for a carry that the ECO netlist computes itself
+    carry_nets = {}
+    for net in sorted(eco.driver):
+        inst, pin = eco.driver[net]
+        if not inst or net not in eco_values or library.sequential(eco.cells[inst][0]):
+            continue
+        if not library.gate(eco.cells[inst][0], pin).transparent:
+            carry_nets.setdefault(eco_values[net], net)
+
+    def nand(terms):
+        if len(terms) == 1:
+            return new_cell('sky130_fd_sc_hd__inv_2', [('A', terms[0])], 'Y')
+        return new_cell(f'sky130_fd_sc_hd__nand{len(terms)}_2', list(zip('ABCD', terms)), 'Y')
+
+    # Build each incrementer. A carry that a register holds is early, so it enters ANDs of four bits with the bank's
+    # lower bits. A computed carry arrives with the old value, so every new bit is the old bit XNOR the NAND of the
+    # ANDs of the quads below, and of the bits below in its own quad with the carry. Each new bit is then an AND, a
+    # NAND and an XNOR behind the latest input, which at the slow corner is faster than NAND and NOR. A bank that holds
+    # its value while its top bit is 1 gives every NAND the inverted top bit as one more input.
     connects = []
     incremented = {}
+    carries = []
     for bank, bits in increments.items():
         lowest_inst, lowest_old, lowest_new = bits[0]
         old_references = [database_reference(old) for inst, old, new in bits]
-        lowest = reference(lowest_new)
-        incremented[lowest_inst] = lowest
-        carry_in = new_cell('sky130_fd_sc_hd__xor2_1', [('A', lowest), ('B', old_references[0])], 'X')
-        quads = {}
-        for rank in range(1, len(bits)):
-            terms = [carry_in]
-            for quad in range(rank // 4):
-                if quad not in quads:
-                    quads[quad] = and_tree(old_references[4 * quad:4 * quad + 4])
-                terms.append(quads[quad])
-            terms.extend(old_references[4 * (rank // 4):rank])
-            incremented[bits[rank][0]] = new_cell('sky130_fd_sc_hd__xor2_1', [('A', old_references[rank]), ('B', and_tree(terms))], 'X')
+        carry_value = eco_values[lowest_new] ^ database_values[lowest_old]
+        held = register_outputs.get(carry_value)
+        named = f"{bank.rsplit('.', 1)[0].replace(chr(92), '')}.round_up"
+        plain_value = eco_values.get(named) if named in eco.driver else None
+        if held:
+            carry = held
+            print(f'eco_cones: {bank} increments by {held.split()[1]}')
+        elif plain_value is not None:
+            carry = reference(named)
+            print(f'eco_cones: {bank} increments by the rounding carry {named}')
+        elif carry_value in carry_nets:
+            carry = reference(carry_nets[carry_value])
+            print(f'eco_cones: {bank} increments by the ECO net {carry_nets[carry_value]}')
+        else:
+            carry = new_cell('sky130_fd_sc_hd__xor2_1', [('A', reference(lowest_new)), ('B', old_references[0])], 'X', created)
+            print(f'eco_cones: {bank} increments by a computed carry')
+        carries.append((bank, carry))
+        if held:
+            incremented[lowest_inst] = new_cell('sky130_fd_sc_hd__xor2_2', [('A', old_references[0]), ('B', carry)], 'X')
+            quads = {}
+            early_terms = {}
+            for rank in range(1, len(bits)):
+                if rank // 4 not in early_terms:
+                    terms = [carry]
+                    for quad in range(rank // 4):
+                        if quad not in quads:
+                            quads[quad] = and_tree(old_references[4 * quad:4 * quad + 4])
+                        terms.append(quads[quad])
+                    early_terms[rank // 4] = and_tree(terms)
+                product = and_tree([early_terms[rank // 4]] + old_references[4 * (rank // 4):rank])
+                incremented[bits[rank][0]] = new_cell('sky130_fd_sc_hd__xor2_2', [('A', old_references[rank]), ('B', product)], 'X')
+            continue
+        holding = False
+        if plain_value is not None:
+            # Prove whether the bank adds its rounding carry alone, or only while its old top bit is 0
+            miter = Miter(library)
+            change = miter.xor(miter.node('eco', eco, lowest_new, database_name),
+                               miter.node('database', database, lowest_old, lambda name: name))
+            plain = miter.node('eco', eco, named, database_name)
+            miter.pair(change, plain)
+            miter.pair(change, miter.and_not(plain, miter.node('database', database, bits[-1][1], lambda name: name)))
+            proved = miter.prove(folder, 'eco_carry')
+            if 0 not in proved and 1 not in proved:
+                raise SystemExit(f'eco_cones: {bank} changes neither by its rounding carry nor by it while its top bit is 0')
+            holding = 0 not in proved
+            print(f"eco_cones: {bank} {'adds its carry while its top bit is 0' if holding else 'adds its carry alone'}")
+
+        quads = [old_references[start:start + 4] for start in range(0, len(bits), 4)]
+        if len(quads) > 4 or holding and len(quads) > 3:
+            raise SystemExit(f'eco_cones: {bank} has {len(bits)} bits, more than one NAND of the quads covers')
+
+        # share each quad's AND among at most three gates
+        copies = {}
+
+        def group(quad):
+            made = copies.setdefault(quad, [])
+            if not made or made[-1][1] == 3:
+                made.append([new_cell(f'sky130_fd_sc_hd__and{len(quads[quad])}_2', list(zip('ABCD', quads[quad])), 'X'), 0])
+            made[-1][1] += 1
+            return made[-1][0]
+
+        top_low = new_cell('sky130_fd_sc_hd__inv_2', [('A', old_references[-1])], 'Y') if holding else None
+        for rank in range(len(bits)):
+            full, partial = divmod(rank, 4)
+            terms = [group(quad) for quad in range(full)]
+            lower = old_references[4 * full:rank] + [carry]
+            terms.append(lower[0] if len(lower) == 1 else
+                         new_cell(f'sky130_fd_sc_hd__and{len(lower)}_2', list(zip('ABCD', lower)), 'X'))
+            if holding:
+                terms.append(top_low)
+            if len(terms) == 1:
+                incremented[bits[rank][0]] = new_cell('sky130_fd_sc_hd__xor2_2', [('A', old_references[rank]), ('B', terms[0])], 'X')
+            else:
+                product = new_cell(f'sky130_fd_sc_hd__nand{len(terms)}_2', list(zip('ABCD', terms)), 'Y')
+                incremented[bits[rank][0]] = new_cell('sky130_fd_sc_hd__xnor2_2', [('A', old_references[rank]), ('B', product)], 'Y')
+    # An incremented register takes its new value at its own input. A buffer that the flow put in front of it then
+    # drives nothing and is swept, which saves its delay on the longer path.
     for (inst, pin), root in zip(changed, roots):
         if pin == 'D' and inst in incremented:
-            connects.append((*entry(inst, pin), incremented[inst]))
+            connects.append((inst, pin, incremented[inst]))
         else:
             connects.append((*entry(inst, pin), reference(root)))
-    # List the registers that share the clock of each new one, nearest in the hierarchy first
+    # List the registers that share the clock of each new one
     clock_loads = {}
     for name, (master, pins) in eco.cells.items():
-        if 'CLK' in pins and library.sequential(master):
+        if 'CLK' in pins and 'Q' in pins and library.sequential(master):
             clock_loads.setdefault(pins['CLK'], []).append(database_name(name))
     present = set(database.cells)
-
-    def shared_prefix(first, second):
-        count = 0
-        for a, b in zip(first.split('.'), second.split('.')):
-            if a != b:
-                break
-            count += 1
-        return count
 
     registers = []
     for inst in new_cells:
@@ -775,14 +869,11 @@ def main():
         for pin, net in pins.items():
             if library.cells[master]['pins'].get(pin) == 'input' and pin != 'CLK':
                 connections.append((pin, reference(net)))
-        others = [other for other in clock_loads.get(pins.get('CLK'), []) if other in present]
-        others.sort(key=lambda other: (-shared_prefix(inst, other), other))
-        best = shared_prefix(inst, others[0]) if others else 0
-        neighbours = [other for other in others if shared_prefix(inst, other) == best]
+        neighbours = sorted(other for other in clock_loads.get(pins.get('CLK'), []) if other in present)
         registers.append((inst, master, connections, neighbours))
 
     # Map the copied cones again for delay, since the ECO netlist mapped them together with logic that the database
-    # already holds
+    # already holds. The incrementers stay as built, because the mapper takes every input as equally early.
     if created:
         excluded = {name for name in library.cells if any(fnmatch.fnmatch(name, pattern) for pattern in arguments.dont_use)}
         excluded |= {name for name in library.cells if re.search(r'__(clk|dly|probe|lpflow|ebuf|einv|diode|fill|decap|tap|conb)', name)}
@@ -790,6 +881,7 @@ def main():
         created, substitutions = remap(library, created, connects + [('', '', ref) for cell in built for pin, ref in cell[2][1:]],
                                        registers, arguments.liberty[0], excluded, folder)
         built = [[name, master, [(pin, substitutions.get(ref, ref)) for pin, ref in connections]] for name, master, connections in built]
+        carries = [(bank, substitutions.get(ref, ref)) for bank, ref in carries]
         connects = [(inst, pin, substitutions.get(ref, ref)) for inst, pin, ref in connects]
         registers = [(inst, master, [(pin, substitutions.get(ref, ref)) for pin, ref in connections], neighbours)
                      for inst, master, connections, neighbours in registers]
@@ -836,6 +928,9 @@ def main():
         out.write('}\nset eco_connects {\n')
         for inst, pin, ref in connects:
             out.write(f'  {{{{{inst}}} {pin} {{{ref}}}}}\n')
+        out.write('}\nset eco_carries {\n')
+        for bank, ref in carries:
+            out.write(f'  {{{{{bank}}} {{{ref}}}}}\n')
         out.write('}\n')
     print(f'eco_cones: {len(registers)} registers and {len(created)} gates to add, {len(connects)} pins to reconnect, in {arguments.out}')
 
