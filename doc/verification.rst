@@ -265,6 +265,38 @@ edges after STAGE_COMPRESS and thus one edge after the same word loaded the comp
 An inactive word leaves with the blanking code whatever its data (rtl/gmap_output.v, line 49). The mutant
 changes only the power that the gating saves.
 
+Equivalence of the ECO revision
+-------------------------------
+
+The ECO revision is judged against its own sources, the copy of the frozen tree that ``make eco-src``
+patches with eco/round.patch. Three proofs stand behind it, and their files stay in the build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - What it compares
+     - Result in run r14
+     - Files
+   * - ECO stage, before editing
+     - base and patched netlists register by register, then each new function against the patched netlist
+       (scripts/eco_cones.py, ABC ``&fraig``)
+     - 6,064 endpoints proved unchanged, 30 changed, all 31 new functions (30 endpoints and the new register's
+       input) proved equal
+     - build/eco/final/eco_endpoints.blif, eco_carry.blif, eco_result.blif and their swept copies
+   * - sign-off equiv
+     - the ECO netlist against the resynthesized patched RTL (build/eco/synth/gmap.v), register by register
+     - every compare point proved
+     - build/signoff/gmap_eco/equiv/ (points.txt is empty)
+   * - sign-off rtl
+     - the ECO netlist against the patched RTL
+     - passes; 6 of 17,364 compare points rest on 20,000 random cycles and not on a proof: the square[1]
+       registers of the linearize and PQ-decode evaluators of each channel, which are the same in the base
+     - build/signoff/gmap_eco/rtl/points.txt
+
+Both sign-off items compare with scan_en and test_mode at 0. The scan outputs are not compared, because the
+chains are stitched after synthesis, and the scan shift simulation covers them.
+
 Own checks
 ----------
 

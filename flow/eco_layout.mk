@@ -57,3 +57,14 @@ eco-checks: $(ECO_BUILD)/final/$(DESIGN).gds
 eco-signoff: $(ECO_BUILD)/final/$(DESIGN).gds
 	@status=0; $(SIGNOFF) run -j $(THREADS) signoff/gmap_eco.toml 2>&1 | tee $(ECO_BUILD)/signoff.log || status=$$?; \
 	  $(MAKE) eco-checks || status=1; exit $$status
+
+# Picture of the area that the ECO changes, with its added cells in yellow and its resized cells in cyan
+ECO_IMAGE_AREA ?= 760 720 1760 1120
+
+.PHONY: eco-image
+eco-image: $(ECO_BUILD)/final/$(DESIGN).odb
+	@mkdir -p $(ECO_BUILD)/images
+	@STAGE_DIR=$(ECO_BUILD)/images IMAGE_DB=$< IMAGE_PNG=$(ECO_BUILD)/images/area.png IMAGE_SIGNALS=0 IMAGE_WIDTH=1200 \
+	  IMAGE_AREA="$(ECO_IMAGE_AREA)" $(OPENROAD) -no_init -exit scripts/layout_image.tcl > $(ECO_BUILD)/images/layout.log 2>&1
+	python3 scripts/mark_cells.py $(ECO_BUILD)/images/area.png $(ECO_IMAGE_AREA) $(ECO_BUILD)/final/eco_changes.txt \
+	  $(ECO_BUILD)/final/$(DESIGN).def $(ECO_BUILD)/images/eco.png
