@@ -116,3 +116,30 @@ A dash marks a figure that the stage does not give.
      - 0
      - 0
      - 160 cells added
+   * - r12 ECO attempt 1, half at the column registers
+     - 01a2af7
+     - ECO placement, stopped
+     - -1.866
+     - -
+     - -
+     - -
+     - -
+     - 158 gates and one flop
+   * - r13 ECO attempt 2, incrementer with a computed carry
+     - 01a2af7
+     - ECO routed (trial b)
+     - -1.912
+     - -
+     - +0.065
+     - 0
+     - -
+     - 150 cells added, 34 moved
+   * - r14 ECO attempt 3, rounding at the kept bits
+     - 4be2746
+     - ECO GDS, signed off but for setup
+     - -0.353
+     - -2.834
+     - +0.065
+     - 0
+     - 0
+     - 129 cells added, 31 moved, 5 removed

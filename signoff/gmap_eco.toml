@@ -178,7 +178,8 @@ except = [
 
 # The ECO's own targets: at most 300 cells added or moved, and each kind of change recorded
 [[goal]]
-figure = "cells_added + cells_moved"
+figure = "cells_added_or_moved"
+value = "cells_added + cells_moved"
 max = 300
 
 [[goal]]
