@@ -143,3 +143,12 @@ A dash marks a figure that the stage does not give.
      - 0
      - 0
      - 129 cells added, 31 moved, 5 removed
+   * - r15 make signoff of both revisions from a clean checkout, release 1.0
+     - a0b1941
+     - base SIGNOFF PASS and release PASS; ECO SIGNOFF OPEN, release FAIL on the listed miss
+     - +0.188 / -0.353
+     - 0 / -2.834
+     - +0.070 / +0.069
+     - 0
+     - 0
+     - 2,604,211 / 2,605,996

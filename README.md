@@ -20,7 +20,7 @@ figure is an estimate.
 
 | Target | Specification | Base revision | ECO revision | Source |
 |---|---|---|---|---|
-| Clock | 11.111 ns (90 MHz) at ss_100C_1v60, 0.33 ns setup uncertainty, 5% OCV | +0.188 ns in mode func, every corner and mode positive | **-0.353 ns** in mode func on 17 endpoints of the limit interpolator (TNS -2.834 ns); every other corner and mode positive | base r08, r10; ECO r14 |
+| Clock | 11.111 ns (90 MHz) at ss_100C_1v60, 0.33 ns setup uncertainty, 5% OCV | +0.188 ns in mode func, every corner and mode positive | **-0.353 ns** in mode func on 17 endpoints of the limit interpolator (TNS -2.834 ns); every other corner and mode positive | base r08, r10, r15; ECO r14, r15 |
 | Hold | at ff_n40C_1v95, 50 ps uncertainty | +0.070 ns | +0.069 ns, no delay cell added | r08; r14 |
 | Scan shift | 25 MHz, eight chains | every corner positive in mode shift; 8 chains of 665 or 666 flops shift clean | mode shift positive; six chains of 666 and two of 665, shift clean | r08; r14, scripts/scan_shift.py |
 | Throughput | one pixel per cycle, no stall | 1.0 pixel per cycle in the workload run | 1.0 | bench, `bench_pixels_per_cycle` |
@@ -47,8 +47,11 @@ figure is an estimate.
 
 Closed: the specification, interface and review documents, the bit-exact reference model, the full
 RTL at SAMPLE_BITS 12, the self-checking testbench with ten runs, coverage and mutants in CI, the whole
-flow from synthesis to GDS, and the base revision's sign-off. CI (`make ci`) took 24 minutes from a
-clean checkout of da7d1ab. The size target was corrected, because the planned 38,000 placed cells were
+flow from synthesis to GDS, the base revision's sign-off, the hand-off views of both revisions with
+their read-back (`make views`, `eco-views`), the pin order file that the floorplan reads
+(constraints/gmap_pins.csv), the integration guide and the ECO's equivalence proofs (the verification
+document). CI (`make ci`) took 29 minutes from a clean checkout of 01a2af7, with layout runs beside it
+on the machine. The size target was corrected, because the planned 38,000 placed cells were
 an estimate from before synthesis and the block at SAMPLE_BITS 12 places to 80,869 (run r08). The
 base revision also passes the locked outline goal (die 5,333,159 µm², `signoff run --only
 lock,design,bench,placement,goals` on the run r08 database).
@@ -61,18 +64,24 @@ stage up to date and gave SIGNOFF PASS, lock and record included, and the own ch
 r10). The base revision is therefore signed off. The design is one flat level, so flat timing across a
 hierarchy does not apply.
 
+Release 1.0 is commit a0b1941. From a clean clone of it with an empty HOME, `make signoff` rebuilt
+both revisions to GDS in 2 hours 19 minutes and gave SIGNOFF PASS for the base and SIGNOFF OPEN for the
+ECO, whose only failing item is listed, and every own check of both passed (run r15). The rebuilt base
+netlist and DEF equal those of run r08, and the rebuilt ECO database equals run r14's. `signoff run
+--release` then passed on the base configuration and failed on the ECO configuration on the listed
+setup miss alone. The figures in the table come from runs r08 to r15 on that commit or earlier.
+
 Open: the ECO revision is not signed off. Its third attempt (run r14) misses setup by 0.353 ns at
 ss_100C_1v60 on ten bits of the limit interpolator, and that miss stands in signoff/pending. Every other
 sign-off item of the ECO configuration passes, with the frozen table and the cell goals, and so do its
 own checks (four-state on the patched RTL with rounding on, scan shift through the eight chains, the
 clock and capture reports). The attempts are runs r12 (half added at the column registers, -1.87 ns
-placed), r13 (incrementer with a computed carry, -1.91 ns routed) and r14. Since `flow/config.tcl` now
-names the pin order file, a `make signoff` in an existing build folder rebuilds the base from synthesis,
-and no clean `make signoff` of both revisions has run yet, so release 1.0 is still to come. At 12 bits
-the worst colour error over random in-gamut colours is 2.1 to 3.0 dE_ITP, and the compressor leaves
-colours more than four times beyond the boundary outside it (see the specification's Accuracy
-section). Synthesis keeps about 10,000 cells that drive only the adder's kept group terms, which no
-logic reads (the specification's Size section); they are in the frozen base.
+placed), r13 (incrementer with a computed carry, -1.91 ns routed) and r14. Since `flow/config.tcl` names
+the pin order file, a `make signoff` in a build folder from before commit 47a8309 rebuilds the base from
+synthesis. At 12 bits the worst colour error over random in-gamut colours is 2.1 to 3.0 dE_ITP, and the
+compressor leaves colours more than four times beyond the boundary outside it (see the specification's
+Accuracy section). Synthesis keeps about 10,000 cells that drive only the adder's kept group terms,
+which no logic reads (the specification's Size section). They are part of the frozen base.
 
 ## RTL freeze
 
@@ -101,7 +110,7 @@ The test command, which CI runs through `.ci/run`, is:
 | `make ci` | bench, placement, early sign-off and floorplan check, as CI runs it |
 | `make cts`, `route`, `final`, `gds` | the back-end stages and the GDS |
 | `make checks` | the project's own checks on the final database |
-| `make signoff` | both revisions to GDS, `signoff run` and the own checks on each, outside CI; fails when either fails |
+| `make signoff` | both revisions to GDS, `signoff run` and the own checks on each, outside CI; fails when either fails (an OPEN verdict, all failures listed, does not) |
 | `make eco-src`, `eco-bench` | the rounding ECO's patched copy of the sources in build/eco/src, and its bench sign-off |
 | `make eco-synth`, `eco`, `eco-gds` | synthesis of the patched copy, the ECO stage on the base database into build/eco/final, and its GDS |
 | `make eco-checks`, `eco-signoff` | the own checks on the ECO revision, and `signoff run signoff/gmap_eco.toml` followed by them |
