@@ -120,14 +120,14 @@ Bench runs are the testbench runs of the Baboon-GMAP verification document, name
      - The limit keeps its truncated value while its bit 15 is 1, which gives the outputs of a rounded
        limit and needs no fourth gate. The incrementer is an AND, a NAND and an XNOR, sized on the
        placed edit, and the carry is copied from the patched netlist's named rounding bit.
-     - ECO layout runs (runs/ records of the rounding ECO), bench run rounding
+     - runs r12 to r14, bench run rounding
    * - DR-16
      - The ECO plan gave the CORDIC angle bits 0.728 ns of base slack, where an AND and an XOR of size 1
        on bit 7 take 0.84 to 0.98 ns.
      - minor
      - The figure was wrong. The base database gives z_q[6] +4.47 ns and z_q[7] +5.69 ns at ss, so the
        two gates fit. The plan's table now holds the measured slack.
-     - OpenSTA on the run r08 database, ECO layout runs (bank report of the CORDIC bits)
+     - OpenSTA on the run r08 database, run r14 (bank report of the CORDIC bits, +2.85 ns placed)
    * - DR-17
      - The plan said that the rounded bound reaches 2^S only when every node stands at 0xFFF8 or above,
        but nodes 0xFFFF, 0xFFFF, 0xFFFF and 0 with both fractions at 1 overflow too.
