@@ -90,12 +90,23 @@ checks: $(BUILD)/final/$(DESIGN).gds
 	STAGE_DIR=$(BUILD)/checks CAPTURE_DB=$(BUILD)/final/$(DESIGN).odb $(OPENROAD) -no_init -exit scripts/capture_report.tcl
 	python3 scripts/measure.py
 
-# Full sign-off of both revisions from a clean checkout, outside CI: the base to GDS, then the ECO on the base
-# database to its GDS. The own checks run whatever sign-off finds, and the target fails when either revision fails.
+# Full sign-off of both revisions from a clean checkout, outside CI. Once the base GDS stands, two parts run side by
+# side: the base's sign-off, own checks and release run, and the ECO's layout on the base database (synthesis of the
+# patched copy, the edit, GDS) with its sign-off, own checks and release run. Each sign-off item and own check runs
+# whatever the others find, and the target fails when either revision fails.
 signoff: $(BUILD)/final/$(DESIGN).gds
+	@rm -f $(BUILD)/signoff.status $(ECO_BUILD)/signoff.status
+	@$(MAKE) -j2 base-release eco-release; \
+	  status=$$(cat $(BUILD)/signoff.status $(ECO_BUILD)/signoff.status 2>/dev/null | sort -n | tail -1); \
+	  echo "signoff: base $$(cat $(BUILD)/signoff.status 2>/dev/null || echo missing), ECO $$(cat $(ECO_BUILD)/signoff.status 2>/dev/null || echo missing)"; \
+	  test -s $(BUILD)/signoff.status && test -s $(ECO_BUILD)/signoff.status && exit $$status; exit 1
+
+.PHONY: base-release
+base-release: $(BUILD)/final/$(DESIGN).gds
 	@status=0; $(SIGNOFF) run -j $(THREADS) signoff/$(DESIGN).toml 2>&1 | tee $(BUILD)/signoff.log || status=$$?; \
 	  $(MAKE) checks || status=1; \
-	  $(MAKE) eco-signoff || status=1; exit $$status
+	  $(SIGNOFF) run -j $(THREADS) signoff/$(DESIGN).toml --release 2>&1 | tee $(BUILD)/release.log || status=1; \
+	  echo $$status > $(BUILD)/signoff.status
 
 clean:
 	rm -rf $(BUILD)

@@ -7,6 +7,9 @@ set eco_netlist $::env(ECO_NETLIST)
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_gate_area 0.06
 set change_limit 300
+# Setup repair of the edit aims this far above zero at placement, because routing cost run r14 0.15 ns more than the
+# placement estimate showed.
+set eco_setup_margin 0.3
 
 # Print the worst slack of each corner
 proc report_corners {stage} {
@@ -530,7 +533,7 @@ proc size_for_setup {new_set loaded_drivers} {
       lappend held $inst
     }
   }
-  if {[catch {repair_timing -setup -setup_margin $::setup_margin -sequence sizeup,buffer,clone -skip_pin_swap \
+  if {[catch {repair_timing -setup -setup_margin $::eco_setup_margin -sequence sizeup,buffer,clone -skip_pin_swap \
     -skip_buffer_removal} message]} {
     puts "eco: setup repair stopped: $message"
   }
@@ -584,9 +587,12 @@ foreach inst [$block getInsts] {
   if {![dict exists $before $name]} {
     incr cells_added
     puts $changes "added [[$inst getMaster] getName] $name"
-  } elseif {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  } elseif {[lindex [dict get $before $name] 1] ne [$inst getLocation]} {
     incr cells_moved
     puts $changes "moved [[$inst getMaster] getName] $name"
+  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    incr cells_moved
+    puts $changes "resized [[$inst getMaster] getName] $name"
   }
 }
 dict for {name place} $before {

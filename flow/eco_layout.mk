@@ -58,6 +58,15 @@ eco-signoff: $(ECO_BUILD)/final/$(DESIGN).gds
 	@status=0; $(SIGNOFF) run -j $(THREADS) signoff/gmap_eco.toml 2>&1 | tee $(ECO_BUILD)/signoff.log || status=$$?; \
 	  $(MAKE) eco-checks || status=1; exit $$status
 
+# the same, then the release run, with the result in a status file for make signoff
+.PHONY: eco-release
+eco-release:
+	@mkdir -p $(ECO_BUILD); status=0; $(MAKE) eco-signoff || status=1; \
+	  if [ -f $(ECO_BUILD)/final/$(DESIGN).gds ]; then \
+	    $(SIGNOFF) run -j $(THREADS) signoff/gmap_eco.toml --release 2>&1 | tee $(ECO_BUILD)/release.log || status=1; \
+	  else status=1; fi; \
+	  echo $$status > $(ECO_BUILD)/signoff.status
+
 # Picture of the area that the ECO changes, with its added cells in yellow and its resized cells in cyan
 ECO_IMAGE_AREA ?= 760 720 1760 1120
 

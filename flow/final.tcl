@@ -80,9 +80,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -corner slow -fields {slew capacitance fanout} -digits 3 > $stage_dir/worst_setup.rpt
 report_checks -path_delay min -corner fast -fields {slew capacitance fanout} -digits 3 > $stage_dir/worst_hold.rpt
 
-# timing views, one for each corner
-foreach corner {slow fast} {
-  write_timing_model -scene $corner -library_name ${design}_$corner -cell_name $design $stage_dir/${design}_$corner.lib
-}
+# The stage writes no timing view. With both corners loaded, a view written here for the fast corner would hold the
+# slow corner's delays, so make views writes each corner's view in a session of its own.
 
 finish_stage final

@@ -762,6 +762,178 @@ def main():
             return new_cell('sky130_fd_sc_hd__inv_2', [('A', terms[0])], 'Y')
         return new_cell(f'sky130_fd_sc_hd__nand{len(terms)}_2', list(zip('ABCD', terms)), 'Y')
 
+    # The kept prefix terms of each base adder, by adder: {(level, bit): net}
+    kept_terms = {}
+    for net in database.driver:
+        match = re.fullmatch(r'(.*)\.group_generate\\\[(\d+)\\\]\\\[(\d+)\\\]', net)
+        if match:
+            kept_terms.setdefault(match.group(1), {})[(int(match.group(2)), int(match.group(3)))] = net
+    kept_nets = {net for terms in kept_terms.values() for net in terms.values()}
+    inverters = {}
+
+    def value_reference(value):
+        """A database net of this value, or an inverter on a net of the inverse value"""
+        rank, net = offer[value]
+        if rank <= 9:
+            return database_reference(net)
+        if net not in inverters:
+            inverters[net] = new_cell('sky130_fd_sc_hd__inv_1', [('A', database_reference(net))], 'Y')
+        return inverters[net]
+
+    def driver_copy(net):
+        """A copy of the gate that drives a database net, with the same inputs, so that new loads leave the net alone"""
+        inst, pin = database.driver[net]
+        master, pins = database.cells[inst] if inst else (None, None)
+        if not inst or library.sequential(master):
+            return database_reference(net)
+        inputs = [(name, database_reference(pins[name])) for name in library.inputs(master) if name in pins]
+        return new_cell(master, inputs, pin)
+
+    def prefix_ands(terms):
+        """Return a function giving the AND of the first count terms in two gate levels: ANDs of four, shared by every
+        count, and one AND of those with an AND of the rest"""
+        made = {}
+
+        def gate(items):
+            items = tuple(items)
+            if len(items) == 1:
+                return items[0]
+            if items not in made:
+                made[items] = new_cell(f'sky130_fd_sc_hd__and{len(items)}_2', list(zip('ABCD', items)), 'X')
+            return made[items]
+
+        def product(count):
+            full, partial = divmod(count, 4)
+            if full + (partial > 0) > 4:
+                raise SystemExit(f'eco_cones: {count} terms are more than two AND levels cover')
+            items = [gate(terms[4 * quad:4 * quad + 4]) for quad in range(full)]
+            if partial:
+                items.append(gate(terms[4 * full:count]))
+            return gate(items) if items else None
+        return product
+
+    def late_carry_last(bank, bits, old_references, holding, rounding_value):
+        """Build an incrementer in which the base adder's late carry passes three fast gates before each bit's gate.
+
+        The bank holds the top bits of a base adder, from bit first upwards, and adds the rounding carry round AND
+        sum[r], r = first - 1. With x the carry into r, and P and G the adder's bitwise propagate and generate terms
+        (from the database nets of those values and the kept generate terms), the lower kept bits first..i-1 are all
+        ones when the carry into first is 0 exactly if P[first..i-1] are all 1 (PP), and when it is 1 exactly if
+        P[first] is 0 and P[j] XOR G[j-1] is 1 for every j above (QQ). With RP = round AND P[r] and RN = round AND NOT
+        P[r], the bit to add at rank i is then M = PP AND A OR QQ AND B, with A = (x ? RN AND NOT G[r] : RP) and
+        B = x AND RN AND G[r]. PP and QQ do not wait for x, and each bit is the old bit XNOR an AOI gate of PP, A, QQ
+        and B. A held bank adds M only while its old top bit is 0."""
+        prefix = bank.rsplit('.', 1)[0] + '.'
+        width = len(bits)
+        round_register = None
+        for inst in new_cells:
+            pins = eco.cells[eco_inst_of[inst]][1]
+            if 'Q' in pins and pins['Q'] in eco_values and rounding_value & ~eco_values[pins['Q']] == 0:
+                round_register = (inst, eco_values[pins['Q']])
+        if round_register is None:
+            print(f'eco_cones: {bank}: no new register enables the rounding carry, so the carry is copied')
+            return None
+        round_reference = f'pin {{{round_register[0]}}} Q'
+        round_value = round_register[1]
+        for adder, terms in sorted(kept_terms.items()):
+            if not adder.startswith(prefix):
+                continue
+            levels = max(level for level, bit in terms)
+            top = max(bit for level, bit in terms)
+            first = top + 1 - width
+            r = first - 1
+            needed = [(levels, j - 1) for j in range(r, top + 1)] + [(0, j) for j in range(r - 1, top)] + [(1, r)]
+            if r < 1 or any(key not in terms for key in needed):
+                continue
+            carry = {j: database_values[terms[(levels, j - 1)]] for j in range(r, top + 1)}
+            generate = {j: database_values[terms[(0, j)]] for j in range(r - 1, top)}
+            old = {first + rank: database_values[old_net] for rank, (inst, old_net, new) in enumerate(bits)}
+            propagate = {j: old[j] ^ carry[j] for j in range(first, top)}
+            if any(value not in offer for value in propagate.values()) or carry[r] not in offer:
+                continue
+            # P[r]: round AND (P[r] XOR x) is the rounding carry, P[r] AND G[r] is 0, and the first prefix term of r is
+            # G[r] OR P[r] AND G[r-1]
+            level_one = database_values[terms[(1, r)]]
+            known = round_value | generate[r - 1] | generate[r]
+            target = ((rounding_value ^ carry[r]) & round_value) | ((level_one ^ generate[r]) & generate[r - 1] & ~generate[r])
+            choices = sorted({value for value in offer if value & known == target & known}, key=lambda value: offer[value][0])
+            if not choices:
+                continue
+            propagate[r] = choices[0]
+            print(f'eco_cones: {bank} holds bits {first} to {top} of {adder}; the late carry passes one gate')
+            break
+        else:
+            print(f'eco_cones: {bank}: no base adder with kept prefix terms holds it, so the carry is copied')
+            return None
+
+        P = {j: value_reference(value) for j, value in propagate.items()}
+        # the kept generate terms of level 0 come straight from the adder inputs, so they are early
+        G = {j: database_reference(terms[(0, j)]) for j in range(r, top)}
+        not_first = value_reference(propagate[first] ^ simulation.mask)
+        # The carry into r from the adder that the base computes its sum with, rather than from the kept terms, which
+        # drive nothing and were never sized for time; either polarity
+        live = []
+        for net, value in database_values.items():
+            if net in database.driver and value in (carry[r], carry[r] ^ simulation.mask) and net not in kept_nets:
+                inst, pin = database.driver[net]
+                transparent = not inst or library.sequential(database.cells[inst][0]) or library.gate(database.cells[inst][0], pin).transparent
+                live.append((transparent, value != carry[r], net))
+        if not live:
+            raise SystemExit(f'eco_cones: {bank}: no net of the base adder carries into bit {r}')
+        transparent, x_inverted, x_net = sorted(live)[0]
+        print(f'eco_cones: {bank} takes the carry into bit {r} from copies of the driver of {x_net}'
+              f"{' (inverted)' if x_inverted else ''}")
+
+        # early terms
+        rp = new_cell('sky130_fd_sc_hd__and2_2', [('A', round_reference), ('B', P[r])], 'X')
+        rn = new_cell('sky130_fd_sc_hd__and2b_2', [('A_N', P[r]), ('B', round_reference)], 'X')
+        not_rg = new_cell('sky130_fd_sc_hd__nand2_2', [('A', rn), ('B', G[r])], 'Y')
+        rng = new_cell('sky130_fd_sc_hd__and2b_2', [('A_N', G[r]), ('B', rn)], 'X')
+        ones_low = prefix_ands([P[j] for j in range(first, top)])
+        crossed = [new_cell('sky130_fd_sc_hd__xor2_2', [('A', P[j]), ('B', G[j - 1])], 'X') for j in range(first + 1, top)]
+        ones_high = prefix_ands([not_first] + crossed)
+
+        # The late carry in both polarities, and the old top bit of a held bank, copied for each group of at most six
+        # loads, so that the base nets keep their load. A = (x ? RN AND NOT G[r] : RP) is a NAND of NANDs and
+        # B = x AND RN AND G[r] a NOR, so that x passes three fast gates before the gate of each bit.
+        group_size = 6
+        groups = (width + group_size - 1) // group_size
+        carry_high, late_a, late_b, old_top = [], [], [], []
+        for group in range(groups):
+            copy = driver_copy(x_net)
+            inverse = new_cell('sky130_fd_sc_hd__inv_2', [('A', copy)], 'Y')
+            high, low = (inverse, copy) if x_inverted else (copy, inverse)
+            carry_high.append(high)
+            when_low = new_cell('sky130_fd_sc_hd__nand2_2', [('A', low), ('B', rp)], 'Y')
+            when_high = new_cell('sky130_fd_sc_hd__nand2_2', [('A', high), ('B', rng)], 'Y')
+            late_a.append(new_cell('sky130_fd_sc_hd__nand2_4', [('A', when_low), ('B', when_high)], 'Y'))
+            late_b.append(new_cell('sky130_fd_sc_hd__nor2_4', [('A', low), ('B', not_rg)], 'Y'))
+            if holding:
+                old_top.append(driver_copy(bits[-1][1]))
+
+        # Each bit is the old bit XNOR NOT M, M = PP AND A OR QQ AND B from one AOI gate (A OR B at rank 0). A held bank
+        # adds M only while its old top bit is 0, by a NOR of NOT M and that bit, and its top bit is the old bit OR M.
+        made = {}
+        for rank, (inst, old_net, new) in enumerate(bits):
+            group = rank // group_size
+            low, high = ones_low(rank), ones_high(rank)
+            a_term, b_term = late_a[group], late_b[group]
+            if holding and rank == width - 1:
+                made[inst] = new_cell('sky130_fd_sc_hd__a221o_2', [('A1', low), ('A2', a_term), ('B1', high), ('B2', b_term),
+                                                                    ('C1', old_references[rank])], 'X')
+                continue
+            if rank == 0:
+                not_add = new_cell('sky130_fd_sc_hd__nor2_2', [('A', a_term), ('B', b_term)], 'Y')
+            else:
+                not_add = new_cell('sky130_fd_sc_hd__a22oi_2', [('A1', low), ('A2', a_term), ('B1', high), ('B2', b_term)], 'Y')
+            if holding:
+                add = new_cell('sky130_fd_sc_hd__nor2_2', [('A', not_add), ('B', old_top[group])], 'Y')
+                made[inst] = new_cell('sky130_fd_sc_hd__xor2_2', [('A', old_references[rank]), ('B', add)], 'X')
+            else:
+                made[inst] = new_cell('sky130_fd_sc_hd__xnor2_2', [('A', old_references[rank]), ('B', not_add)], 'Y')
+        x = carry_high[0]
+        return x, made
+
     # Build each incrementer. A carry that a register holds is early, so it enters ANDs of four bits with the bank's
     # lower bits. A computed carry arrives with the old value, so every new bit is the old bit XNOR the NAND of the
     # ANDs of the quads below, and of the bits below in its own quad with the carry. Each new bit is then an AND, a
@@ -777,6 +949,26 @@ def main():
         held = register_outputs.get(carry_value)
         named = f"{bank.rsplit('.', 1)[0].replace(chr(92), '')}.round_up"
         plain_value = eco_values.get(named) if named in eco.driver else None
+        holding = False
+        if plain_value is not None and not held:
+            # Prove whether the bank adds its rounding carry alone, or only while its old top bit is 0
+            miter = Miter(library)
+            change = miter.xor(miter.node('eco', eco, lowest_new, database_name),
+                               miter.node('database', database, lowest_old, lambda name: name))
+            plain = miter.node('eco', eco, named, database_name)
+            miter.pair(change, plain)
+            miter.pair(change, miter.and_not(plain, miter.node('database', database, bits[-1][1], lambda name: name)))
+            proved = miter.prove(folder, 'eco_carry')
+            if 0 not in proved and 1 not in proved:
+                raise SystemExit(f'eco_cones: {bank} changes neither by its rounding carry nor by it while its top bit is 0')
+            holding = 0 not in proved
+            print(f"eco_cones: {bank} {'adds its carry while its top bit is 0' if holding else 'adds its carry alone'}")
+            late = late_carry_last(bank, bits, old_references, holding, plain_value)
+            if late:
+                carry, bank_bits = late
+                carries.append((bank, carry))
+                incremented.update(bank_bits)
+                continue
         if held:
             carry = held
             print(f'eco_cones: {bank} increments by {held.split()[1]}')
@@ -805,20 +997,6 @@ def main():
                 product = and_tree([early_terms[rank // 4]] + old_references[4 * (rank // 4):rank])
                 incremented[bits[rank][0]] = new_cell('sky130_fd_sc_hd__xor2_2', [('A', old_references[rank]), ('B', product)], 'X')
             continue
-        holding = False
-        if plain_value is not None:
-            # Prove whether the bank adds its rounding carry alone, or only while its old top bit is 0
-            miter = Miter(library)
-            change = miter.xor(miter.node('eco', eco, lowest_new, database_name),
-                               miter.node('database', database, lowest_old, lambda name: name))
-            plain = miter.node('eco', eco, named, database_name)
-            miter.pair(change, plain)
-            miter.pair(change, miter.and_not(plain, miter.node('database', database, bits[-1][1], lambda name: name)))
-            proved = miter.prove(folder, 'eco_carry')
-            if 0 not in proved and 1 not in proved:
-                raise SystemExit(f'eco_cones: {bank} changes neither by its rounding carry nor by it while its top bit is 0')
-            holding = 0 not in proved
-            print(f"eco_cones: {bank} {'adds its carry while its top bit is 0' if holding else 'adds its carry alone'}")
 
         quads = [old_references[start:start + 4] for start in range(0, len(bits), 4)]
         if len(quads) > 4 or holding and len(quads) > 3:

@@ -166,13 +166,12 @@ sources.VSS = [
 start = "build/gmap/final/gmap.odb"
 keep = ["outline", "pins", "pin_order", "clock_tree", "placement"]
 layers = ["met5", "via4"]
-reason = "Cells that the rounding ECO itself changes. settings.round_reg is the one new register, a new sink on an existing clk leaf. The base gates listed first drive the new incrementers or lie up to five gates in front of them, and were resized by the ECO's setup repair and moved by the legalization that a new width needs. The buffers listed last fed the D inputs of the rounded registers and drive nothing once the new XNOR gates take those inputs, so the ECO removes them."
+reason = "Cells that the rounding ECO itself changes. settings.round_reg is the one new register, a new sink on an existing clk leaf. The base gates listed next drive the new incrementers or lie up to five gates in front of them, and were resized by the ECO's setup repair and moved by the legalization that a new width needs; gates resized in place are not listed, since their place stands. The buffers listed last fed the D inputs of the rounded registers and drive nothing once the new gates take those inputs, so the ECO removes them."
 except = [
   "settings.round_reg",
-  "_067934_", "_070082_", "_070168_", "_070169_", "_070174_", "_070179_", "_070187_", "_070189_",
-  "_070190_", "_070192_", "_070596_", "_070620_", "_070644_", "_070645_", "_070673_", "_070675_", "_070690_",
-  "_070691_", "_070714_", "_070718_", "_070719_", "_070724_", "_070725_", "_070729_", "_070730_", "_070734_",
-  "_070736_", "_070737_", "_070739_", "_097331_", "place5431",
+  "_066081_", "_066105_", "_066215_", "_067632_", "_067854_", "_067909_", "_067934_", "_070000_", "_070031_",
+  "_070033_", "_070130_", "_070160_", "_070535_", "_070539_", "_070543_", "_070544_", "_070583_", "_070644_",
+  "_093638_", "_093639_", "_097331_",
   "wire16983", "place5307", "place5306", "place5426", "place5739",
 ]
 
