@@ -10,6 +10,8 @@ set change_limit 300
 # Setup repair of the edit aims this far above zero at placement, because routing cost run r14 0.15 ns more than the
 # placement estimate showed.
 set eco_setup_margin 0.3
+# Slew and capacitance repair of the edit keeps this percentage below the limits at placement.
+set eco_slew_margin 20
 
 # Print the worst slack of each corner
 proc report_corners {stage} {
@@ -551,8 +553,10 @@ set slow_buffers {
   sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
   sky130_fd_sc_hd__dly* sky130_fd_sc_hd__clkdly*
 }
+# The margins allow for routing: in run r16 a base net that the edit loaded came out of routing at 0.767 ns of slew,
+# over the 0.75 ns limit, where the placement estimate had kept it under 90% of the limit.
 set_dont_use $slow_buffers
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 unset_dont_use $slow_buffers
 report_corners "eco: slew repaired"
 foreach inst [$block getInsts] {
@@ -562,6 +566,12 @@ foreach inst [$block getInsts] {
 }
 size_for_setup $new_set $loaded_drivers
 report_corners "eco: sized again"
+
+# Sizing may have taken a cell that slew repair had chosen, so slew and capacitance are repaired once more.
+set_dont_use $slow_buffers
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+unset_dont_use $slow_buffers
+report_corners "eco: slew repaired again"
 
 # Repair hold at the fast corner on the new paths alone, with no margin beyond the SDC's hold uncertainty
 repair_timing -hold -hold_margin 0.0

@@ -68,7 +68,7 @@ eco-release:
 	  echo $$status > $(ECO_BUILD)/signoff.status
 
 # Picture of the area that the ECO changes, with its added cells in yellow and its resized cells in cyan
-ECO_IMAGE_AREA ?= 760 720 1760 1120
+ECO_IMAGE_AREA ?= 1160 660 1760 1060
 
 .PHONY: eco-image
 eco-image: $(ECO_BUILD)/final/$(DESIGN).odb

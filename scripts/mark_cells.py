@@ -8,7 +8,7 @@ import zlib
 from pathlib import Path
 
 # added cells yellow, moved or resized cells cyan
-COLOURS = {"added": (255, 230, 0), "moved": (0, 230, 255)}
+COLOURS = {"added": (255, 230, 0), "moved": (0, 230, 255), "resized": (0, 230, 255)}
 MARK = 3
 
 
@@ -92,11 +92,11 @@ def main():
     kinds = {}
     for line in Path(changes).read_text().splitlines():
         fields = line.split()
-        if len(fields) != 3 or fields[0] not in ("added", "moved", "removed"):
+        if len(fields) != 3 or fields[0] not in ("added", "moved", "resized", "removed"):
             fail(f"unparsed line in {changes}: {line!r}")
         if fields[0] in COLOURS:
             kinds[fields[2]] = fields[0]
-    print(f"mark_cells: {len(kinds)} added or moved cells in {changes}")
+    print(f"mark_cells: {len(kinds)} added, moved or resized cells in {changes}")
     text = Path(def_path).read_text()
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
     if not units:

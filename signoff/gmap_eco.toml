@@ -166,12 +166,13 @@ sources.VSS = [
 start = "build/gmap/final/gmap.odb"
 keep = ["outline", "pins", "pin_order", "clock_tree", "placement"]
 layers = ["met5", "via4"]
-reason = "Cells that the rounding ECO itself changes. settings.round_reg is the one new register, a new sink on an existing clk leaf. The base gates listed next drive the new incrementers or lie up to five gates in front of them, and were resized by the ECO's setup repair and moved by the legalization that a new width needs; gates resized in place are not listed, since their place stands. The buffers listed last fed the D inputs of the rounded registers and drive nothing once the new gates take those inputs, so the ECO removes them."
+reason = "Cells that the rounding ECO itself changes. settings.round_reg is the one new register, a new sink on an existing clk leaf. The base gates listed next drive the new incrementers or lie up to five gates in front of them, and were resized by the ECO's setup or slew repair and moved by the legalization that a new width needs; gates resized in place are not listed, since their place stands. The buffers listed last fed the D inputs of the rounded registers and drive nothing once the new gates take those inputs, so the ECO removes them."
 except = [
   "settings.round_reg",
-  "_066081_", "_066105_", "_066215_", "_067632_", "_067854_", "_067909_", "_067934_", "_070000_", "_070031_",
-  "_070033_", "_070130_", "_070160_", "_070535_", "_070539_", "_070543_", "_070544_", "_070583_", "_070644_",
-  "_093638_", "_093639_", "_097331_",
+  "_065960_", "_065961_", "_066081_", "_066105_", "_066215_", "_067632_", "_067660_", "_067802_", "_067854_",
+  "_067909_", "_067934_", "_069990_", "_069993_", "_070000_", "_070031_", "_070033_", "_070042_", "_070056_",
+  "_070074_", "_070130_", "_070160_", "_070535_", "_070539_", "_070543_", "_070544_", "_070548_", "_070583_",
+  "_070644_", "_070707_", "_093638_", "_093639_", "_097331_",
   "wire16983", "place5307", "place5306", "place5426", "place5739",
 ]
 
