@@ -33,8 +33,8 @@ place: $(BUILD)/place/$(DESIGN).odb
 # hash differs, so file dates alone never start a stage.
 $(BUILD)/%/inputs.sha256: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $($*_INPUTS) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
+	@new=$@.$$$$; sha256sum $($*_INPUTS) | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$*: inputs changed"; fi
 
 $(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/$(DESIGN).v
 $(BUILD)/place/inputs.sha256: $(BUILD)/floorplan/$(DESIGN).odb

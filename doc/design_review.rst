@@ -118,9 +118,13 @@ Bench runs are the testbench runs of the Baboon-GMAP verification document, name
        bit is not a net of the base netlist and arrives with the latest sum bit.
      - serious
      - The limit keeps its truncated value while its bit 15 is 1, which gives the outputs of a rounded
-       limit and needs no fourth gate. The incrementer is an AND, a NAND and an XNOR, sized on the
-       placed edit, and the carry is copied from the patched netlist's named rounding bit.
-     - runs r12 to r14, bench run rounding
+       limit and needs no fourth gate. Runs r12 to r14 did not close the finding: r14's incrementer (an
+       AND, a NAND and an XNOR behind the carry copied from the named rounding bit) still missed setup by
+       0.353 ns. Run r16 builds the all-ones terms from the adder's propagate and generate terms, so that
+       the base carry passes three fast gates before one AOI gate and the XNOR of each bit; it met setup
+       and failed slew on one base net, and run r17, with slew repaired for routing, signs off. The
+       finding is closed by run r17.
+     - runs r12 to r14 (not closed), r16 (setup met, slew missed), r17 (closed); bench run rounding
    * - DR-16
      - The ECO plan gave the CORDIC angle bits 0.728 ns of base slack, where an AND and an XOR of size 1
        on bit 7 take 0.84 to 0.98 ns.

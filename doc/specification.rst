@@ -888,23 +888,27 @@ ss_100C_1v60 (OpenSTA on the run r08 database with its own extraction and the fu
      - +4.47 and +5.69 ns
 
 The limit's bits 3:0 have no register, because the compressor never reads them. Each interpolator bank
-gets an incrementer on its old register inputs. Its carry, round AND bit F + 5 + d of the sum, is a
-named net of the patched RTL (round_up), copied from the resynthesized netlist with the nets of the
-base adder's lower bits reused, so that it arrives with the old value. Every new bit is the old bit
-XNOR the NAND of the ANDs of the four-bit groups below it and of the bits below it in its own group
-with the carry, and for the limit the inverted bit 15 as one more NAND input. Each new bit is then an
-AND, a NAND and an XNOR behind the latest old bit. A NOR of four, the other way round, takes 0.5 to 0.8
-ns to rise at ss, about twice a NAND of four. With the added load on the adder outputs, the three
-levels take about 1.2 to 1.4 ns at ss against the 1.47 ns that the tightest bank keeps, so the result
-is judged on the placed and routed ECO. The CORDIC bits take round itself, which is static, so their
-XOR and AND sit on paths with more than 4 ns.
+gets an incrementer on its old register inputs, built so that the base adder's late carry passes the
+fewest gates (run r16). Let the bank hold the adder's sum bits from bit f up, round at r = f - 1, x be
+the carry into r, and P and G the adder's bitwise propagate and generate terms. The kept bits f to i - 1
+are all ones when the carry into f is 0 exactly if P[f..i-1] are all 1 (PP), and when it is 1 exactly if
+P[f] is 0 and P[j] XOR G[j-1] is 1 for each j above f (QQ). With RP = round AND P[r] and RN = round AND
+NOT P[r], the bit to add at rank i is M = PP AND A OR QQ AND B, where A = (x ? RN AND NOT G[r] : RP) and
+B = x AND RN AND G[r]. PP and QQ come from P and G in two AND levels and wait for no carry. Each new bit
+is the old bit XNOR one AOI gate of PP, A, QQ and B; x reaches that gate through an inverter and two
+NANDs (A) or a NOR (B), copied for each group of at most six bits from a copy of the base gate that
+drives the carry. The limit adds M only while its old bit 15 is 0, through a NOR of NOT M with that bit,
+and its bit 15 becomes the old bit OR M. The reading of run r14 that led here, the algebra and the trials
+are in the record of run r16. The CORDIC bits take round itself, which is static, so their XOR and
+AND sit on paths with more than 4 ns.
 
 The new register stands on an ungated leaf of clk beside the existing register nearest to the centroid
 of its loads, between the boundary banks and the CORDIC, and joins scan chain 5 after the chain flop
 nearest to it, so that chain 5 holds 666 flops and the chains stay at 665 or 666. Its input comes from
 the packet decoder's CONTROL write and has the whole cycle. New cells are placed at the mean of the pins
-that they connect, sized for setup with every base cell held except the gates that drive new cells,
-and repaired for slew and capacitance on new nets alone. Hold is repaired only on changed paths, with
+that they connect, sized for setup 0.3 ns above zero with every base cell held except the gates that
+drive new cells and five levels in front of them, and repaired for slew and capacitance 20% below the
+limits, since routing costs the placement estimates about 0.15 to 0.27 ns and some slew (runs r14, r16). Hold is repaired only on changed paths, with
 no margin beyond the SDC's hold uncertainty, so that no base path gets a delay cell.
 
 Soft-knee compressor

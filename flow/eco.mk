@@ -10,8 +10,8 @@ eco-src: $(ECO_SRC)/design.json
 
 $(ECO_BUILD)/src.sha256: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(eco_src_INPUTS) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco-src: inputs changed"; fi
+	@new=$@.$$$$; sha256sum $(eco_src_INPUTS) | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "eco-src: inputs changed"; fi
 
 $(ECO_SRC)/design.json: $(ECO_BUILD)/src.sha256
 	@echo "eco-src: copying the frozen sources into $(ECO_SRC)"

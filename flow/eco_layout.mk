@@ -13,8 +13,8 @@ eco-gds: $(ECO_BUILD)/final/$(DESIGN).gds
 # The patched copy is made by its own target, so its files are hashed when the recipe runs.
 $(ECO_BUILD)/synth/inputs.sha256: $(ECO_SRC_TARGET) FORCE
 	@mkdir -p $(@D)
-	@sha256sum flow/config.tcl flow/synth.tcl $(ECO_SRC)/design.json $(ECO_SRC)/rtl/*.v | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco-synth: inputs changed"; fi
+	@new=$@.$$$$; sha256sum flow/config.tcl flow/synth.tcl $(ECO_SRC)/design.json $(ECO_SRC)/rtl/*.v | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "eco-synth: inputs changed"; fi
 
 # The copy's design.json names its files from the project root.
 $(ECO_BUILD)/synth/$(DESIGN).v: $(ECO_BUILD)/synth/inputs.sha256
@@ -28,8 +28,8 @@ eco_final_INPUTS := $(FLOW_COMMON) flow/eco.tcl scripts/eco_cones.py $(wildcard 
 
 $(ECO_BUILD)/final/inputs.sha256: $(BUILD)/final/$(DESIGN).odb $(ECO_BUILD)/synth/$(DESIGN).v FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(eco_final_INPUTS) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco: inputs changed"; fi
+	@new=$@.$$$$; sha256sum $(eco_final_INPUTS) | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "eco: inputs changed"; fi
 
 # The base database's SPEF files are written beside it by the final stage.
 $(ECO_BUILD)/final/$(DESIGN).odb: $(ECO_BUILD)/final/inputs.sha256

@@ -26,8 +26,8 @@ eco-views-check:
 
 $(ECO_BUILD)/views/inputs.sha256: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(eco_views_INPUTS) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco-views: inputs changed"; fi
+	@new=$@.$$$$; sha256sum $(eco_views_INPUTS) | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "eco-views: inputs changed"; fi
 
 $(BUILD)/views/manifest.sha256: $(BUILD)/views/inputs.sha256
 	$(call write_views,$(BUILD)/final,$(@D),signoff/$(DESIGN).toml)

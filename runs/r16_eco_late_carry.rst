@@ -196,12 +196,14 @@ now runs through an early term:
 
 ``signoff run signoff/gmap_eco.toml --record`` on this database (same clone, 8 threads): setup passes
 (42 of 42 items, the limit bank's worst +0.049 ns), frozen passes (8 of 8, with the new except list),
-and so do equiv, rtl, gatesim, routing, antenna and the rest, but electrical fails:
+and so do equiv, rtl, gatesim, routing, antenna, DRC, LVS and the rest, but electrical fails:
 
 ::
 
    FAIL  electrical   17 of 19 items passed
          fail slew/func/ss_100C_1v60: 8 pins over; worst eco_cell_62/B 0.7674 ns (at most 0.75)
+   SIGNOFF FAIL gmap_eco (not signed off): 29 passed; failed: electrical; not applicable: rebuilt,
+         levels, faults, record
 
 All eight pins are on the net of _070543_, the base NOR2B that drives a propagate term to three base
 gates and four new ones. Setup repair sized it from drive 1 to drive 2, and slew repair, which kept 10%
