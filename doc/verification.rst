@@ -276,13 +276,14 @@ patches with eco/round.patch. Three proofs stand behind it, and their files stay
 
    * - Proof
      - What it compares
-     - Result in run r14
+     - Result in run r17
      - Files
    * - ECO stage, before editing
      - base and patched netlists register by register, then each new function against the patched netlist
        (scripts/eco_cones.py, ABC ``&fraig``)
      - 6,064 endpoints proved unchanged, 30 changed, all 31 new functions (30 endpoints and the new register's
-       input) proved equal
+       input) proved equal, among them the values of the adder's propagate, generate and carry terms that
+       the incrementers read
      - build/eco/final/eco_endpoints.blif, eco_carry.blif, eco_result.blif and their swept copies
    * - sign-off equiv
      - the ECO netlist against the resynthesized patched RTL (build/eco/synth/gmap.v), register by register

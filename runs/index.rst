@@ -152,3 +152,21 @@ A dash marks a figure that the stage does not give.
      - 0
      - 0
      - 2,604,211 / 2,605,996
+   * - r16 ECO attempt 4, the late carry last
+     - 11d588e
+     - ECO GDS, setup met, slew missed on eight pins
+     - +0.048
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 226 cells added, 21 moved, 4 resized in place, 5 removed
+   * - r17 ECO attempt 5, slew repaired for routing
+     - 5b99039
+     - ECO GDS, SIGNOFF PASS
+     - +0.060
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 227 cells added, 32 moved, 6 resized in place, 5 removed

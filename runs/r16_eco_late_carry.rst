@@ -195,7 +195,7 @@ now runs through an early term:
    eco_cell_80/X            xor2_2       1  0.147   0.268   14.353   value[13] D, slack +0.049
 
 ``signoff run signoff/gmap_eco.toml --record`` on this database (same clone, 8 threads): setup passes
-(42 of 42 items, the limit bank's worst +0.049 ns), frozen passes (8 of 8, with the new except list),
+(42 of 42 items, worst +0.048 ns; hold +0.066 ns), frozen passes (8 of 8, with the new except list),
 and so do equiv, rtl, gatesim, routing, antenna, DRC, LVS and the rest, but electrical fails:
 
 ::
