@@ -8,7 +8,8 @@ path, and every figure below is for one copy. What the block does at its ports i
 Baboon-GMAP interface, and how it is built in the Baboon-GMAP specification.
 
 Figures name the run that made them (runs/). Runs r08 to r10 are the sign-off of the base revision on
-one database, and run r14 is the ECO revision's database of record, after its third attempt.
+one database, and run r17 is the ECO revision's database of record, after its fifth attempt. Release 1.1
+(run r18) rebuilds both from a clean checkout.
 
 Revisions
 ---------
@@ -29,10 +30,10 @@ The block ships in two revisions with the same ports, pin positions, outline, su
      - stored in settings.round_reg, 0 after reset
    * - Scan chain 5
      - 665 flops
-     - 666 flops (run r14)
+     - 666 flops (run r17)
    * - Sign-off
      - signed off (runs r08 to r10)
-     - not signed off, setup misses by 0.353 ns at ss_100C_1v60 on the limit interpolator (run r14)
+     - signed off (run r17, release run r18)
 
 With round at 0 the ECO revision gives exactly the results of the base revision. No port, status output
 or register read-back shows which revision a block is, and the interface document names no revision
@@ -67,9 +68,6 @@ the ECO revision's to build/eco/views/. Both folders hold the same set.
    * - SDC
      - one file for each mode, func and shift
 
-The ECO revision is not signed off (run r14), so its views are not fit for the chip's sign-off until
-it is.
-
 Each folder also holds gmap_pins.csv, the pin order that the floorplan reads (group, edge, layer, place
 on the edge from north to south, and pitch), and manifest.sha256 with the hash of every view. The
 targets read the final folder as it stands and build nothing, so run ``make gds`` or ``make eco-gds``
@@ -80,7 +78,7 @@ Liberty models time the block at its pins with the drivers and loads of mode fun
 every model takes its latency from an SRAM clock pin, so every model is marked as an estimate.
 ``make views-check`` and ``make eco-views-check`` read every view back. OpenROAD reads the LEF, the three
 models, both netlists, the SPEF of each corner and the SDC of each mode, and KLayout reads the GDS. Both
-passed on the base database of runs r08 to r10 and on the ECO database of run r14, with no
+passed on the base database of runs r08 to r10 and on the ECO database of runs r17 and r18, with no
 unconstrained endpoint in either mode.
 
 Outline and keep-outs
@@ -252,7 +250,7 @@ chip selects of the macros are held inactive, so scan never writes a table.
 
    * - Chains
      - Base revision (run r08)
-     - ECO revision (run r14)
+     - ECO revision (run r17)
    * - 0 to 4
      - 666 flops each
      - 666 flops each
@@ -264,7 +262,7 @@ chip selects of the macros are held inactive, so scan never writes a table.
      - 665 flops each
 
 The chain order is in the final netlist. scripts/scan_shift.py shifted a pattern through every chain
-of the base netlist at 25 MHz (run r08) and of the ECO netlist (run r14). No test patterns come with
+of the base netlist at 25 MHz (run r08) and of the ECO netlist (run r17). No test patterns come with
 the block. Only the modes func and shift are timed, so no other setting of ``test_mode`` and
 ``scan_en`` (capture with ``scan_en`` at 0, for example) has been timed.
 

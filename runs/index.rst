@@ -170,3 +170,12 @@ A dash marks a figure that the stage does not give.
      - 0
      - 0
      - 227 cells added, 32 moved, 6 resized in place, 5 removed
+   * - r18 make signoff of both revisions from a clean checkout, release 1.1
+     - 4344c37
+     - base and ECO SIGNOFF PASS, release PASS on both
+     - +0.188 / +0.060
+     - 0 / 0
+     - +0.070 / +0.067
+     - 0
+     - 0
+     - 2,604,210 / 2,606,905

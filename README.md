@@ -20,28 +20,28 @@ figure is an estimate.
 
 | Target | Specification | Base revision | ECO revision | Source |
 |---|---|---|---|---|
-| Clock | 11.111 ns (90 MHz) at ss_100C_1v60, 0.33 ns setup uncertainty, 5% OCV | +0.188 ns in mode func, every corner and mode positive | **-0.353 ns** in mode func on 17 endpoints of the limit interpolator (TNS -2.834 ns); every other corner and mode positive | base r08, r10, r15; ECO r14, r15 |
-| Hold | at ff_n40C_1v95, 50 ps uncertainty | +0.070 ns | +0.069 ns, no delay cell added | r08; r14 |
-| Scan shift | 25 MHz, eight chains | every corner positive in mode shift; 8 chains of 665 or 666 flops shift clean | mode shift positive; six chains of 666 and two of 665, shift clean | r08; r14, scripts/scan_shift.py |
+| Clock | 11.111 ns (90 MHz) at ss_100C_1v60, 0.33 ns setup uncertainty, 5% OCV | +0.188 ns in mode func, every corner and mode positive | +0.060 ns in mode func (limit interpolator), every corner and mode positive | base r08, r10, r18; ECO r17, r18 |
+| Hold | at ff_n40C_1v95, 50 ps uncertainty | +0.070 ns | +0.067 ns, no delay cell added | r08; r17 |
+| Scan shift | 25 MHz, eight chains | every corner positive in mode shift; 8 chains of 665 or 666 flops shift clean | mode shift positive; six chains of 666 and two of 665, shift clean | r08; r17, scripts/scan_shift.py |
 | Throughput | one pixel per cycle, no stall | 1.0 pixel per cycle in the workload run | 1.0 | bench, `bench_pixels_per_cycle` |
 | Latency | constant, at most 44 cycles | 43 cycles in every run | 43 cycles in every run | bench, `bench_latency_cycles` |
-| Size | about 38,000 placed cells planned, corrected to the measured size in the specification's Size section; sign-off's planned size `cells` 76,000 bounds the synthesized count, buffers and ties aside, at 1.5 times (114,000) | 63,748 synthesized (56,074 buffers and ties aside), 80,869 placed after routing (taps and fill aside) | size check passes | r08, scripts/size_table.py; r14 |
-| ECO change | 60 to 120 gates and one flop, at most 300 cells added or moved | | 100 gates and one flop in the edit; 129 cells added and 31 moved (160 of 300), 33 resized, 5 removed | r14 |
-| Frozen design | floorplan, macros, grid, clock tree, pins, pin order, outline | | outline, pins, pin order, clock tree, placement and met5 unchanged but for the listed cells | r14, frozen |
-| Outline | about 1.5:1, long side west to east; die 5.28 to 5.334 mm² | 2,799.1 by 1,868.6 µm core, 1.50:1, die 5.333 mm² | the same | r03, r08, lock and goals on the base database; r14 |
+| Size | about 38,000 placed cells planned, corrected to the measured size in the specification's Size section; sign-off's planned size `cells` 76,000 bounds the synthesized count, buffers and ties aside, at 1.5 times (114,000) | 63,748 synthesized (56,074 buffers and ties aside), 80,869 placed after routing (taps and fill aside) | size check passes; 81,091 placed | r08, scripts/size_table.py; r17 |
+| ECO change | 60 to 120 gates and one flop, at most 300 cells added or moved | | 214 gates and one flop in the edit, above the planned 60 to 120 (see Status); 227 cells added and 32 moved (259 of 300), 38 resized (6 of them in place), 5 removed | r17 |
+| Frozen design | floorplan, macros, grid, clock tree, pins, pin order, outline | | outline, pins, pin order, clock tree, placement and met5 unchanged but for the listed cells | r17, frozen |
+| Outline | about 1.5:1, long side west to east; die 5.28 to 5.334 mm² | 2,799.1 by 1,868.6 µm core, 1.50:1, die 5.333 mm² | the same | r03, r08, lock and goals on the base database; r17 |
 | Starting utilization | 46% | 45.9% | | r08, scripts/measure.py |
-| Routing layers | signals on met1 to met4, met5 power only | met5 carries no signal wire | the same | r08; r14 |
+| Routing layers | signals on met1 to met4, met5 power only | met5 carries no signal wire | the same | r08; r17 |
 | Accuracy (DR-1) | grey ramp of PQ codes 0 to 1,000 monotonic, within two codes | monotonic, worst 2 codes | bench run ramp passes | bench run ramp, `python3 -m model.accuracy` |
-| Coverage | 90% of lines and branches | 100% of lines, 95.6% of branches | passes | `make bench`, r08; `make eco-bench`, r14 |
-| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 (the same three equivalent survivors) | r08; r14 |
-| DRC, LVS | clean | clean (density not checked) | clean, LVS clean (density not checked) | r08; r14 |
-| Antennas | clean | clean | clean | r08; r14 |
-| Slew, capacitance | 0.75 ns and the cells' limits | no miss | no miss | r08; r14 |
-| Clock-pin slew | 150 ps at typical | no pin over | no pin over | r08; r14 |
-| Clock skew, insertion | reported | 0.71 ns over registers at ss (0.85 ns with macro pins), 0.26 ns at ff; mean insertion 4.12 ns at ss and 1.52 ns at ff | the same (0.71, 0.85 and 0.26 ns; 4.12 and 1.52 ns) | r08, r14, scripts/clock_report.tcl |
-| Power | reported | 149.9 mW in the workload run, estimate | 150.0 mW, estimate | r08; r14 |
-| Static IR drop | at most 3% per rail, SRAMs at 5 mW | 0.67% on VDD, 0.70% on VSS, estimate | 0.67% on VDD, 0.70% on VSS, estimate | r09; r14 |
-| Match with the RTL and the synthesized netlist | register by register | rtl and equiv pass | rtl (against the patched RTL) and equiv (against its resynthesis) pass | r08; r14 |
+| Coverage | 90% of lines and branches | 100% of lines, 95.6% of branches | passes | `make bench`, r08; `make eco-bench`, r17 |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 (the same three equivalent survivors) | r08; r17 |
+| DRC, LVS | clean | clean (density not checked) | clean, LVS clean (density not checked) | r08; r17 |
+| Antennas | clean | clean | clean | r08; r17 |
+| Slew, capacitance | 0.75 ns and the cells' limits | no miss | no miss (run r16 missed on eight pins, see Status) | r08; r17 |
+| Clock-pin slew | 150 ps at typical | no pin over | no pin over | r08; r17 |
+| Clock skew, insertion | reported | 0.71 ns over registers at ss (0.85 ns with macro pins), 0.26 ns at ff; mean insertion 4.12 ns at ss and 1.52 ns at ff | the same (0.71, 0.85 and 0.26 ns; 4.12 and 1.52 ns) | r08, r17, scripts/clock_report.tcl |
+| Power | reported | 149.9 mW in the workload run, estimate | 150.0 mW, estimate | r08; r17 |
+| Static IR drop | at most 3% per rail, SRAMs at 5 mW | 0.67% on VDD, 0.70% on VSS, estimate | 0.67% on VDD, 0.70% on VSS, estimate | r09; r17 |
+| Match with the RTL and the synthesized netlist | register by register | rtl and equiv pass | rtl (against the patched RTL) and equiv (against its resynthesis) pass | r08; r17 |
 
 ## Status
 
@@ -64,24 +64,36 @@ stage up to date and gave SIGNOFF PASS, lock and record included, and the own ch
 r10). The base revision is therefore signed off. The design is one flat level, so flat timing across a
 hierarchy does not apply.
 
-Release 1.0 is commit a0b1941. From a clean clone of it with an empty HOME, `make signoff` rebuilt
-both revisions to GDS in 2 hours 19 minutes and gave SIGNOFF PASS for the base and SIGNOFF OPEN for the
-ECO, whose only failing item is listed, and every own check of both passed (run r15). The rebuilt base
-netlist and DEF equal those of run r08, and the rebuilt ECO database equals run r14's. `signoff run
---release` then passed on the base configuration and failed on the ECO configuration on the listed
-setup miss alone. The figures in the table come from runs r08 to r15 on that commit or earlier.
+The ECO revision is signed off. Run r17 (commit 5b99039) gave SIGNOFF PASS on its database, setup
++0.060 ns at ss_100C_1v60, and its own checks pass (four-state on the patched RTL with rounding on,
+scan shift through the eight chains, the clock and capture reports). Its fourth and
+fifth attempts (runs r16 and r17) read the whole worst path of run r14 and rebuilt the incrementers so
+that the base adder's late carry passes three fast gates before one AOI gate and the XNOR of each bit,
+with the all-ones terms built from the adder's propagate and generate terms (the specification's ECO
+plan). Run r16 met setup but left eight pins of one base net at 0.767 ns of slew. Run r17 repairs slew
+20% below the limits and passes. The edit has 214 gates and one flop, more than the 60 to 120 gates
+that the requirements expect, because the parallel all-ones terms and the copies of the carry cost
+gates. It stays within the locked limit of 300 cells added or moved (259), and signoff/pending lists
+the gate count as the project's own item. The earlier attempts are runs r11 to r14 (the last missed
+setup by 0.353 ns on eleven limit and six reciprocal endpoints).
 
-Open: the ECO revision is not signed off. Its third attempt (run r14) misses setup by 0.353 ns at
-ss_100C_1v60 on ten bits of the limit interpolator, and that miss stands in signoff/pending. Every other
-sign-off item of the ECO configuration passes, with the frozen table and the cell goals, and so do its
-own checks (four-state on the patched RTL with rounding on, scan shift through the eight chains, the
-clock and capture reports). The attempts are runs r12 (half added at the column registers, -1.87 ns
-placed), r13 (incrementer with a computed carry, -1.91 ns routed) and r14. Since `flow/config.tcl` names
-the pin order file, a `make signoff` in a build folder from before commit 47a8309 rebuilds the base from
-synthesis. At 12 bits the worst colour error over random in-gamut colours is 2.1 to 3.0 dE_ITP, and the
+Release 1.0 is commit a0b1941: the base revision signed off, the ECO revision with its setup miss
+listed (run r15). To build it, check out a0b1941 in a clean clone and run `make signoff`. Release 1.1
+is commit 4344c37, with both revisions signed off. From a clean clone of it with an empty HOME and no
+build folder, `make signoff THREADS=8` took 2 hours 2 minutes (run r18): 62 minutes to the base GDS,
+then the base's sign-off, own checks and release run beside the ECO's layout, sign-off, own checks and
+release run. Both revisions gave SIGNOFF PASS in `signoff run` and in `signoff run --release`, lock and
+record included, and every own check passed. The rebuilt base netlist and DEF equal those of run r08,
+and the rebuilt ECO database equals run r17's. `make eco-views eco-views-check` then rebuilt the ECO
+revision's hand-off views and read them back. The figures in the table come from runs r08 to r18, on
+commit 4344c37 or earlier; later commits change only documents and signoff/pending.
+
+Open: at 12 bits the worst colour error over random in-gamut colours is 2.1 to 3.0 dE_ITP, and the
 compressor leaves colours more than four times beyond the boundary outside it (see the specification's
 Accuracy section). Synthesis keeps about 10,000 cells that drive only the adder's kept group terms,
-which no logic reads (the specification's Size section). They are part of the frozen base.
+which no logic reads (the specification's Size section). They are part of the frozen base. Since
+`flow/config.tcl` names the pin order file, a `make signoff` in a build folder from before commit
+47a8309 rebuilds the base from synthesis.
 
 ## RTL freeze
 
@@ -110,7 +122,7 @@ The test command, which CI runs through `.ci/run`, is:
 | `make ci` | bench, placement, early sign-off and floorplan check, as CI runs it |
 | `make cts`, `route`, `final`, `gds` | the back-end stages and the GDS |
 | `make checks` | the project's own checks on the final database |
-| `make signoff` | both revisions to GDS, `signoff run` and the own checks on each, outside CI; fails when either fails (an OPEN verdict, all failures listed, does not) |
+| `make signoff` | both revisions to GDS, then side by side for each revision `signoff run`, its own checks and `signoff run --release`, outside CI; fails when either revision fails any of them |
 | `make eco-src`, `eco-bench` | the rounding ECO's patched copy of the sources in build/eco/src, and its bench sign-off |
 | `make eco-synth`, `eco`, `eco-gds` | synthesis of the patched copy, the ECO stage on the base database into build/eco/final, and its GDS |
 | `make eco-checks`, `eco-signoff` | the own checks on the ECO revision, and `signoff run signoff/gmap_eco.toml` followed by them |
