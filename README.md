@@ -47,11 +47,11 @@ figure is an estimate.
 
 Closed: the specification, interface and review documents, the bit-exact reference model, the full
 RTL at SAMPLE_BITS 12, the self-checking testbench with ten runs, coverage and mutants in CI, the whole
-flow from synthesis to GDS, the base revision's sign-off, the hand-off views of both revisions with
+flow from synthesis to GDS, the sign-off of both revisions, the hand-off views of both revisions with
 their read-back (`make views`, `eco-views`), the pin order file that the floorplan reads
 (constraints/gmap_pins.csv), the integration guide and the ECO's equivalence proofs (the verification
-document). CI (`make ci`) took 29 minutes from a clean checkout of 01a2af7, with layout runs beside it
-on the machine. The size target was corrected, because the planned 38,000 placed cells were
+document). CI (`.ci/run`, which runs `make ci`) passed in 25 minutes from a clean checkout of 4344c37
+with an empty HOME, with the release run beside it on the machine. The size target was corrected, because the planned 38,000 placed cells were
 an estimate from before synthesis and the block at SAMPLE_BITS 12 places to 80,869 (run r08). The
 base revision also passes the locked outline goal (die 5,333,159 µm², `signoff run --only
 lock,design,bench,placement,goals` on the run r08 database).
@@ -88,7 +88,9 @@ and the rebuilt ECO database equals run r17's. `make eco-views eco-views-check` 
 revision's hand-off views and read them back. The figures in the table come from runs r08 to r18, on
 commit 4344c37 or earlier; later commits change only documents and signoff/pending.
 
-Open: at 12 bits the worst colour error over random in-gamut colours is 2.1 to 3.0 dE_ITP, and the
+Open: the ECO edit's 214 gates against the 60 to 120 that the requirements expect (signoff/pending),
+and its small setup margin (+0.060 ns at ss on the limit interpolator), so a later change there must be
+judged after routing. At 12 bits the worst colour error over random in-gamut colours is 2.1 to 3.0 dE_ITP, and the
 compressor leaves colours more than four times beyond the boundary outside it (see the specification's
 Accuracy section). Synthesis keeps about 10,000 cells that drive only the adder's kept group terms,
 which no logic reads (the specification's Size section). They are part of the frozen base. Since
