@@ -47,10 +47,9 @@ foreach corner {slow fast} {
   read_spef -corner $corner $base_dir/final/${design}_$corner.spef
 }
 
-# Drop the 1.5 ns reserve that the flow kept on the two rounding paths. The ECO spends it, and sign-off times these
-# paths against the full period.
+# Drop the reserve that the flow kept on the interpolator outputs. The ECO spends it, and sign-off times these paths
+# against the full period.
 unset_path_exceptions -to [get_pins {boundary.limit_blend.value*_reg/D boundary.reciprocal_blend.value*_reg/D}]
-unset_path_exceptions -to [get_pins {boundary.even_macro.macro/addr* boundary.odd_macro.macro/addr*}]
 report_corners "eco: base"
 
 # give the SRAM inputs the gate area of the sign-off LEF

@@ -53,8 +53,14 @@ eco-checks: $(ECO_BUILD)/final/$(DESIGN).gds
 	STAGE_DIR=$(ECO_BUILD)/checks/capture CAPTURE_DB=$(ECO_BUILD)/final/$(DESIGN).odb \
 	  $(OPENROAD) -no_init -exit scripts/capture_report.tcl
 
+# The frozen except list of signoff/gmap_eco.toml is generated from the ECO stage's change list, so that it names
+# base cells by what the stage changed, never by hand.
+.PHONY: eco-frozen
+eco-frozen: $(ECO_BUILD)/final/$(DESIGN).odb
+	python3 scripts/eco_frozen.py $(ECO_BUILD)/final/eco_changes.txt signoff/gmap_eco.toml
+
 # sign-off of the ECO revision, with its own checks run whatever sign-off finds
-eco-signoff: $(ECO_BUILD)/final/$(DESIGN).gds
+eco-signoff: $(ECO_BUILD)/final/$(DESIGN).gds eco-frozen
 	@status=0; $(SIGNOFF) run -j $(THREADS) signoff/gmap_eco.toml 2>&1 | tee $(ECO_BUILD)/signoff.log || status=$$?; \
 	  $(MAKE) eco-checks || status=1; exit $$status
 

@@ -123,8 +123,8 @@ if {$round eq "main"} {
   }
   report_corners "route: before repair"
 
-  # Leave setup out of the decision. What the routed database still misses is the flow's 1.5 ns reserve on the two
-  # paths that the planned change lengthens, a max_delay bound that sizing cannot meet, and sign-off times those paths
+  # Leave setup out of the decision. What the routed database still misses is the flow's ECO reserve on the
+  # interpolator outputs, a max_delay bound that sizing cannot meet, and sign-off times those paths
   # against the full period.
   set setup_slack [expr {[sta::worst_slack_scene slow max] * 1e9}]
   set hold_slack [expr {[sta::worst_slack_scene fast min] * 1e9}]

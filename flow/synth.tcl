@@ -49,6 +49,15 @@ close $constraints
 abc -liberty $slow_lib -D $abc_delay_ps -constr $out_dir/abc.constr {*}$dont_use_args
 opt_clean -purge
 
+# The keep mark on the adders' prefix terms (group_generate in gmap_adder) serves ABC only: each kept net reaches ABC as
+# an output, so that ABC keeps the prefix trees rather than folding them into ripple chains. Once ABC has mapped, the
+# mark has done its work. Where ABC built a carry from other gates, the kept net is still driven, by cells whose
+# outputs nothing reads (about 10,000 at run r08, half of them buffers). Dropping the mark after ABC and purging removes
+# exactly those cells and leaves every cell that ABC mapped for a read net as it is, so timing moves only by the
+# removed load.
+setattr -unset keep w:*group_generate*
+opt_clean -purge
+
 # tie constants and buffer feed-throughs
 setundef -zero
 splitnets
