@@ -85,7 +85,7 @@ ci: bench place early check-floorplan
 checks: $(BUILD)/final/$(DESIGN).gds
 	python3 scripts/four_state.py
 	python3 scripts/scan_shift.py $(BUILD)/final/$(DESIGN).v
-	CLOCK_DB=$(BUILD)/final/$(DESIGN).odb $(OPENROAD) -no_init -exit scripts/clock_report.tcl
+	CLOCK_DB=$(BUILD)/final/$(DESIGN).odb $(OPENROAD) -no_init -exit scripts/clock_report.tcl | tee $(BUILD)/clock_report.log
 	@mkdir -p $(BUILD)/checks
 	STAGE_DIR=$(BUILD)/checks CAPTURE_DB=$(BUILD)/final/$(DESIGN).odb $(OPENROAD) -no_init -exit scripts/capture_report.tcl
 	python3 scripts/measure.py

@@ -48,7 +48,7 @@ eco-checks: $(ECO_BUILD)/final/$(DESIGN).gds
 	  --build $(ECO_BUILD)/checks/four_state
 	python3 scripts/scan_shift.py $(ECO_BUILD)/final/$(DESIGN).v --build $(ECO_BUILD)/checks/scan
 	CLOCK_DB=$(ECO_BUILD)/final/$(DESIGN).odb CLOCK_REPORT_DIR=$(ECO_BUILD)/checks/clock \
-	  $(OPENROAD) -no_init -exit scripts/clock_report.tcl
+	  $(OPENROAD) -no_init -exit scripts/clock_report.tcl | tee $(ECO_BUILD)/clock_report.log
 	@mkdir -p $(ECO_BUILD)/checks/capture
 	STAGE_DIR=$(ECO_BUILD)/checks/capture CAPTURE_DB=$(ECO_BUILD)/final/$(DESIGN).odb \
 	  $(OPENROAD) -no_init -exit scripts/capture_report.tcl

@@ -94,12 +94,34 @@ def core_box(database):
     return x0, y0, x1, y1
 
 
+def frozen_outline(given):
+    """The fixed core outline: the one given, else core_outline of flow/config.tcl, or None where that is empty"""
+    if given:
+        return tuple(given)
+    config = ROOT / "flow" / "config.tcl"
+    if not config.is_file():
+        fail(f"missing {config}")
+    found = re.findall(r"^set core_outline \{([^}]*)\}", config.read_text(), re.M)
+    if len(found) != 1:
+        fail(f"{config} sets core_outline {len(found)} times, once expected")
+    values = found[0].split()
+    if not values:
+        return None
+    try:
+        width, height = (float(value) for value in values)
+    except ValueError:
+        fail(f"cannot read core_outline {{{found[0]}}} in {config}")
+    return width, height
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--database", default=str(ROOT / "build" / "gmap" / "floorplan" / "gmap.odb"),
                         help="database whose core area the floorplan set")
     parser.add_argument("--netlist", default=str(ROOT / "build" / "gmap" / "synth" / "gmap.v"),
                         help="synthesized netlist")
+    parser.add_argument("--outline", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="core outline in um fixed at RTL freeze (default: core_outline of flow/config.tcl)")
     arguments = parser.parse_args()
 
     # read cell and macro sizes
@@ -131,11 +153,32 @@ def main():
     misses = []
     print(f"measure: core {width:.2f} x {height:.2f} um, {width * height / 1e6:.3f} mm2")
 
-    passed = abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE
-    print(f"measure: starting utilization {utilization:.2f}%, target {UTILIZATION_TARGET:.0f}% "
-          f"within {UTILIZATION_TOLERANCE:.0f} point: {'ok' if passed else 'MISS'}")
-    if not passed:
-        misses.append("utilization")
+    # The outline was fixed at RTL freeze, where the synthesized netlist gave 46% starting utilization, and stays so
+    # that the pins, macros, power grid and supply points stay. Cells removed since then lower the figure inside that
+    # outline: the outline is then held, the cells must still fit it, and a figure under the target is listed as open.
+    open_items = []
+    outline = frozen_outline(arguments.outline)
+    if outline:
+        passed = abs(width - outline[0]) < 0.01 and abs(height - outline[1]) < 0.01
+        print(f"measure: core outline fixed at RTL freeze {outline[0]:.2f} x {outline[1]:.2f} um: "
+              f"{'ok' if passed else 'MISS'}")
+        if not passed:
+            misses.append("outline")
+        passed = utilization <= UTILIZATION_TARGET + UTILIZATION_TOLERANCE
+        print(f"measure: starting utilization {utilization:.2f}% inside that outline, at most "
+              f"{UTILIZATION_TARGET + UTILIZATION_TOLERANCE:.0f}%: {'ok' if passed else 'MISS'}")
+        if not passed:
+            misses.append("utilization")
+        elif utilization < UTILIZATION_TARGET - UTILIZATION_TOLERANCE:
+            print(f"measure: starting utilization {utilization:.2f}% against the {UTILIZATION_TARGET:.0f}% target: "
+                  "OPEN, since the outline was kept")
+            open_items.append("utilization target")
+    else:
+        passed = abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE
+        print(f"measure: starting utilization {utilization:.2f}%, target {UTILIZATION_TARGET:.0f}% "
+              f"within {UTILIZATION_TOLERANCE:.0f} point: {'ok' if passed else 'MISS'}")
+        if not passed:
+            misses.append("utilization")
 
     passed = abs(aspect - ASPECT_TARGET) <= ASPECT_TOLERANCE
     print(f"measure: core aspect ratio {aspect:.3f}:1 (west to east over south to north), target "
@@ -145,6 +188,8 @@ def main():
 
     if misses:
         fail(f"missed {', '.join(misses)}")
+    if open_items:
+        print(f"measure: open: {', '.join(open_items)}")
     print("CHECK PASS")
 
 

@@ -285,6 +285,8 @@ def main():
     parser = argparse.ArgumentParser(description="Count cells per unit after synthesis and per origin after routing.")
     parser.add_argument("--build", default=str(ROOT / "build" / "gmap"), help="build folder of one run")
     parser.add_argument("--rst", action="store_true", help="print reStructuredText tables")
+    parser.add_argument("--before", help="an earlier synthesized netlist: its cells that drive more than unread kept "
+                        "wires must equal this run's cells master for master")
     arguments = parser.parse_args()
     build = Path(arguments.build)
 
@@ -330,6 +332,21 @@ def main():
     idle_buffers = sum(1 for name in dead_cells if re.match(r"sky130_fd_sc_hd__(clk)?buf_", cells[name][0]))
     print(f"size_table: {sum(idle.values()):,} synthesized cells drive only kept adder wires that nothing reads "
           f"({idle_buffers:,} buffers), {kept_idle:,} of them in the final netlist")
+    if arguments.before:
+        # The same mapping with the unread cells removed leaves the same cells of each master.
+        before = synthesized(Path(arguments.before), outputs_of)
+        print(f"size_table: {len(before)} instances in {arguments.before}, tracing their loads", flush=True)
+        before_dead = by_unit(before, outputs_of, units, port_units, top_registers)[3]
+        live_before = Counter(master for name, (master, _) in before.items() if name not in before_dead)
+        live_now = Counter(master for name, (master, _) in cells.items() if name not in dead_cells)
+        differing = sorted(master for master in set(live_before) | set(live_now) if live_before[master] != live_now[master])
+        print(f"size_table: {arguments.before}: {len(before):,} cells, {len(before_dead):,} driving only unread kept "
+              f"wires; the other {sum(live_before.values()):,} against this run's {sum(live_now.values()):,}")
+        if differing:
+            for master in differing:
+                print(f"size_table: {master}: {live_before[master]} before, {live_now[master]} now")
+            fail(f"{len(differing)} masters differ in count between the two mappings")
+        print(f"size_table: every one of {len(live_now)} masters has as many cells in both mappings")
     show("Synthesized cells per unit", ["Unit", "Cells", "Flip-flops", "Driving only unread kept wires"], rows, arguments.rst)
     show("Cells after routing per origin", ["Origin", "Cells"], origin_rows, arguments.rst)
     print("size_table: done")
