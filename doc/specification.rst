@@ -888,19 +888,28 @@ ss_100C_1v60 (OpenSTA on the run r08 database with its own extraction and the fu
      - +4.47 and +5.69 ns
 
 The limit's bits 3:0 have no register, because the compressor never reads them. Each interpolator bank
-gets an incrementer on its old register inputs, built so that the base adder's late carry passes the
-fewest gates (run r16). Let the bank hold the adder's sum bits from bit f up, round at r = f - 1, x be
-the carry into r, and P and G the adder's bitwise propagate and generate terms. The kept bits f to i - 1
-are all ones when the carry into f is 0 exactly if P[f..i-1] are all 1 (PP), and when it is 1 exactly if
-P[f] is 0 and P[j] XOR G[j-1] is 1 for each j above f (QQ). With RP = round AND P[r] and RN = round AND
-NOT P[r], the bit to add at rank i is M = PP AND A OR QQ AND B, where A = (x ? RN AND NOT G[r] : RP) and
-B = x AND RN AND G[r]. PP and QQ come from P and G in two AND levels and wait for no carry. Each new bit
-is the old bit XNOR one AOI gate of PP, A, QQ and B; x reaches that gate through an inverter and two
-NANDs (A) or a NOR (B), copied for each group of at most six bits from a copy of the base gate that
-drives the carry. The limit adds M only while its old bit 15 is 0, through a NOR of NOT M with that bit,
-and its bit 15 becomes the old bit OR M. The reading of run r14 that led here, the algebra and the trials
-are in the record of run r16. The CORDIC bits take round itself, which is static, so their XOR and
-AND sit on paths with more than 4 ns.
+gets an incrementer on its old register inputs. Its carry is the rounding carry of the patched RTL
+(``round_up``, round AND the sum bit just below the bank's lowest bit), which the ECO stage copies from
+the resynthesized netlist onto base nets that hold the same values; for both banks this costs 9 gates.
+Each new bit i is the old bit XNOR the NAND of the ANDs of the groups of four bits below i and of the
+AND of the bits below i in its own group with the carry. The limit adds the carry only while its old
+bit 15 is 0, so each of its NANDs takes the inverted bit 15 as one more input. The old bits, the carry
+and the group ANDs all arrive late in the cycle, and each of them passes one AND, one NAND and one
+XNOR. With the new register and the CORDIC's two gates the edit has 100 gates and one flop. The
+CORDIC bits take round itself, which is static, so their XOR and AND sit on paths with more than 4 ns.
+Release 1.1 built a larger incrementer (214 gates, run r17) whose all-ones terms came from the adders'
+kept prefix terms; release 1.2 removes those terms from the base (see Size), and gives the base the
+reserve below instead.
+
+ECO reserve. The flow keeps setup slack on the interpolator outputs for this change (the ECO reserve
+in constraints/gmap_flow.sdc); sign-off times those paths against the whole period. The reserve comes
+from run r14, which built this incrementer on the release 1.1 base. There the rounding carry left the
+base adder at 12.44 ns at ss_100C_1v60, the old bits reached their registers at up to 12.93 ns, so the
+base's own path from that carry to a register took 0.49 ns, and the change behind the carry took
+2.31 ns. The change thus needs 2.31 - 0.49 = 1.82 ns more than the base path, which agrees with the
+1.469 ns that the base kept there and the 0.353 ns that run r14 missed by. Routing cost the placement
+estimates 0.15 to 0.27 ns in runs r14 and r16, so the reserve is 1.82 + 0.3 = 2.1 ns. The hue to
+boundary address path keeps no reserve, because the change adds no gate on it. {{RESERVE_HELD}}
 
 The new register stands on an ungated leaf of clk beside the existing register nearest to the centroid
 of its loads, between the boundary banks and the CORDIC, and joins scan chain 5 after the chain flop
@@ -1491,6 +1500,15 @@ the 2.72 µm row, and the channels share equally what the width leaves beside th
 The die adds 11.04 µm on the west and east sides and 10.88 µm (four rows) on the north and south
 sides. The pins and the ends of the met5 straps lie in that margin.
 
+The table gives the outline as RTL freeze sized it. flow/config.tcl has held the core at that outline
+since (``core_outline``), so that the pins and their order, the macro places, the power grid with its
+supply points and the abstract view that integration places against stay as they are. Release 1.2
+removes about 10,000 cells that served no function (see Size), so the synthesized standard-cell area is
+429,655 µm² and the starting utilization in the same outline 44.7%, below the 46% target
+(scripts/measure.py, run r19). The locked die-area goal of the limits, 5.28 to 5.334 mm², allows no
+die more than 1% smaller, and a smaller core would change every one of those hand-off items, so the
+outline was kept and the lower utilization stands as an open item.
+
 .. list-table:: Outline for SAMPLE_BITS 12
    :header-rows: 1
 
@@ -1605,8 +1623,10 @@ count as open, never as passed.
 
    * - Item
      - Target
-   * - Starting utilization
-     - 46%, within one point, from the floorplan database before placement
+   * - Outline and starting utilization
+     - the core outline fixed at RTL freeze, with a starting utilization of at most 47% from the
+       floorplan database before placement; below 45% the check lists the 46% target as open (release
+       1.2: 44.7%). Without a fixed outline, 46% within one point
    * - Aspect ratio
      - 1.5, within 0.1, long side west to east
    * - Macro order

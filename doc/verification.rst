@@ -323,11 +323,20 @@ that cannot be read, a crash or a time-out fails the script. Work files are writ
      - insertion delay and skew over all clock sinks, and the clocking of the macro pins
      - ``CLOCK_DB=DATABASE openroad -no_init -exit scripts/clock_report.tcl``
    * - scripts/measure.py
-     - starting utilization and core aspect ratio
+     - the core outline fixed at RTL freeze, starting utilization and core aspect ratio
      - ``python3 scripts/measure.py``
    * - scripts/capture_report.tcl
      - distance from each SRAM read-data pin to the cells it drives (a report, with no verdict)
      - ``STAGE_DIR=build/checks CAPTURE_DB=DATABASE openroad -no_init -exit scripts/capture_report.tcl``
+
+Four more scripts serve the hand-off and the run records, and fail in the same way on a missing file or
+an unread line: scripts/size_table.py counts cells per unit and per origin and, with ``--before``, holds
+two synthesized netlists to the same mapping master for master once the cells that drive only unread
+kept wires are set aside; scripts/compare_runs.py writes the before-and-after table of two base runs from
+their sign-off reports, route logs and clock reports; scripts/compare_lef_pins.py holds the pins and size
+of a new abstract view to a released one; and scripts/eco_frozen.py writes the frozen except list of the
+ECO revision's sign-off configuration from the ECO stage's change list (``make eco-frozen``, which
+``make eco-signoff`` runs first).
 
 Four-state simulation
 ~~~~~~~~~~~~~~~~~~~~~
@@ -387,8 +396,12 @@ Outline
 The script adds the LEF areas of the cells in the synthesized netlist (build/gmap/synth/gmap.v) and of
 its macros, and divides the sum by the core area of the floorplan database
 (build/gmap/floorplan/gmap.odb), which it reads through OpenROAD. The core width over its height gives
-the aspect ratio. Both are held to the targets of the floorplan in the Baboon-GMAP specification.
-``--database`` and ``--netlist`` select other inputs. The latency is not measured here, because the
+the aspect ratio, which is held to 1.5 within 0.1. Where flow/config.tcl fixes the core outline
+(``core_outline``, the outline that 46% gave at RTL freeze), the core must equal that outline and the
+starting utilization must stay at or below 47%, so that the cells still fit it; a figure below 45% is
+printed as open, not as passed, because the requirements ask for 46%. Without a fixed outline the
+utilization is held to 46% within one point. ``--database``, ``--netlist`` and ``--outline`` select
+other inputs. ``make check-floorplan`` judges the outline and the utilization in the same way. The latency is not measured here, because the
 sign-off command judges the bench's latency figure against its limit.
 
 Failures on bad inputs
@@ -420,3 +433,22 @@ Each script was run once on an input with a known fault and failed as shown.
    * - measure.py
      - a missing floorplan database
      - the check fails and names the file
+   * - measure.py
+     - ``--outline 2700 1868.64``, an outline other than the fixed one
+     - the outline reported as missed, ``CHECK FAIL``
+   * - check_floorplan.tcl
+     - ``FLOORPLAN_SETTINGS=tests/cases/floorplan_bad_outline.tcl``, the same outline change, on the
+       placed database of release 1.2
+     - ``outline: MISS``, ``check_floorplan: FAIL (outline)``
+   * - eco_frozen.py
+     - a change list whose line reads ``moved x``
+     - the line reported as unparsed, ``eco_frozen: FAIL``, the configuration left as it was
+   * - compare_runs.py
+     - a route log given in place of a clock report
+     - no passing register figures found, ``compare_runs: FAIL``
+   * - compare_lef_pins.py
+     - a copy of the base LEF with pin ``scan_in[3]`` renamed ``scan_in[9]``
+     - two differences, ``compare_lef_pins: FAIL``
+   * - size_table.py ``--before``
+     - the patched (ECO) synthesized netlist as the earlier mapping
+     - 123 masters differ in count, ``size_table: FAIL``

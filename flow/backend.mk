@@ -29,10 +29,12 @@ $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha256
 	@echo "cts: openroad, log in $(@D)/cts.log"
 	@STAGE_DIR=$(@D) $(OPENROAD) -no_init -exit flow/cts.tcl 2>&1 | tee $(@D)/cts.log | grep --line-buffered "^scan:\|^cts:\|^check:\|^Error\|ERROR"
 
-# The second round repairs what the extracted parasitics of the routed database still show, as an ECO would.
+# The first session routes globally and repairs, the second routes the repaired placement globally again and in
+# detail, and the last repairs what the extracted parasitics of the routed database still show, as an ECO would.
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256
-	@echo "route: openroad, logs in $(@D)/route.log and $(@D)/repair.log"
-	@STAGE_DIR=$(@D) $(OPENROAD) -no_init -exit flow/route.tcl 2>&1 | tee $(@D)/route.log | grep --line-buffered "^route:\|^\[INFO GRT-0096\]\|^\[INFO DRT-0199\]\|^Error\|ERROR"
+	@echo "route: openroad, logs in $(@D)/global.log, $(@D)/route.log and $(@D)/repair.log"
+	@STAGE_DIR=$(@D) ROUTE_ROUND=global $(OPENROAD) -no_init -exit flow/route.tcl 2>&1 | tee $(@D)/global.log | grep --line-buffered "^route:\|^\[INFO GRT-0096\]\|^Error\|ERROR"
+	@STAGE_DIR=$(@D) ROUTE_ROUND=main $(OPENROAD) -no_init -exit flow/route.tcl 2>&1 | tee $(@D)/route.log | grep --line-buffered "^route:\|^\[INFO GRT-0096\]\|^\[INFO DRT-0199\]\|^Error\|ERROR"
 	@STAGE_DIR=$(@D) ROUTE_ROUND=repair $(OPENROAD) -no_init -exit flow/route.tcl 2>&1 | tee $(@D)/repair.log | grep --line-buffered "^route:\|^\[INFO DRT-0199\]\|^Error\|ERROR"
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha256

@@ -12,6 +12,10 @@ set change_limit 300
 set eco_setup_margin 0.3
 # Slew and capacitance repair of the edit keeps this percentage below the limits at placement.
 set eco_slew_margin 20
+# Form of the incrementers (scripts/eco_cones.py --incrementer): AND, NAND and XNOR. NAND, NOR and XOR has one gate
+# stage fewer, but its NOR gates of three and four inputs are slow at the slow corner, and it placed 0.27 ns worse and
+# needed 44 more repair cells (run r19).
+set incrementer [expr {[info exists ::env(ECO_INCREMENTER)] ? $::env(ECO_INCREMENTER) : "and-nand"}]
 
 # Print the worst slack of each corner
 proc report_corners {stage} {
@@ -106,7 +110,8 @@ close $dump
 # compare the netlists and find the cones to copy
 set edit $stage_dir/eco_edit.tcl
 exec python3 $flow_dir/../scripts/eco_cones.py --liberty $slow_lib $sram_lib --base $base_netlist --eco $eco_netlist \
-  --database $stage_dir/database.txt --out $edit --dont-use {*}$dont_use sky130_fd_sc_hd__and2_0 >@ stdout 2>@ stderr
+  --database $stage_dir/database.txt --out $edit --incrementer $incrementer \
+  --dont-use {*}$dont_use sky130_fd_sc_hd__and2_0 >@ stdout 2>@ stderr
 source $edit
 
 # Resolve a reference of the edit to a net, creating new nets on first use

@@ -3,6 +3,11 @@
 source [file join [file dirname [info script]] setup.tcl]
 set round [expr {[info exists ::env(ROUTE_ROUND)] ? $::env(ROUTE_ROUND) : "main"}]
 set hold_margin 0.1
+# The repair round after detailed routing repairs slew and capacitance this percentage below the limits, and hold with
+# no margin, so that it changes as few routed nets as it can: rerouting 1,088 nets in a crowded street lengthened some
+# of them past the slew limit (release 1.2, first routing).
+set repair_round_margin 10
+set sram_output_buffer sky130_fd_sc_hd__buf_8
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_gate_area 0.06
 
@@ -45,8 +50,12 @@ proc report_corners {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-if {$round eq "main"} {
+# Three sessions: global (global route and its repair), main (global and detailed route of the repaired placement)
+# and repair (what the extracted routes still show)
+if {$round eq "global"} {
   load_design $build_dir/cts/$design.odb
+} elseif {$round eq "main"} {
+  load_design $stage_dir/${design}_global.odb
 } else {
   load_design $stage_dir/${design}_routed.odb
 }
@@ -56,6 +65,7 @@ set_wire_parasitics
 set_dont_use $dont_use
 set_dont_use sky130_fd_sc_hd__and2_0
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
 # Give the SRAM inputs the gate area of the LEF copy that sign-off reads. The kit's LEF has none, so a long net into a
@@ -73,7 +83,7 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
-if {$round eq "main"} {
+if {$round eq "global"} {
 
   # global route
   global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
@@ -88,7 +98,18 @@ if {$round eq "main"} {
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   check_placement
-  global_route -end_incremental -congestion_report_file $stage_dir/congestion_repaired.rpt
+
+  # The incremental update of the global routes (global_route -end_incremental) stopped here with GRT-0228, an edge
+  # usage of 65534 (below zero in 16 bits), and a full global route in the same session left the router rerouting
+  # every net at the next antenna repair. The repaired placement is therefore written, and the next session routes
+  # it from the start.
+  write_db $stage_dir/${design}_global.odb
+  finish_stage route
+
+} elseif {$round eq "main"} {
+
+  # global route of the repaired placement
+  global_route -congestion_report_file $stage_dir/congestion_repaired.rpt -verbose
   global_connect
   estimate_parasitics -global_routing
   report_corners "route: repaired global route"
@@ -149,17 +170,57 @@ if {$round eq "main"} {
 
   # Repair against the extracted parasitics with the buffers below size 8 barred. A new net has no wire of its own
   # until it is routed, so repair took a clkbuf_1, and then a clkbuf_4, for a 600 um net from a far-edge strip and left
-  # 2.8 ns and then 1.07 ns of slew there.
+  # 2.8 ns and then 1.07 ns of slew there. The delay cells are barred too: with the weak buffers gone, repair took
+  # dlymetal6s2s_1 as its buffer, which left 1.0 ns of slew and a 0.34 ns setup miss in the compressor (release 1.2,
+  # first routing). Setup is not repaired here: on this database the new routes of the nets that it resized came out
+  # longer than its estimate, and the reserve paths lost 0.25 ns in that run.
   set weak_buffers {
     sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6
     sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__clkdlybuf*
   }
   global_route -start_incremental
   set_dont_use $weak_buffers
-  repair_design -slew_margin 30 -cap_margin 20
-  repair_timing -setup -setup_margin $setup_margin -sequence $repair_moves
+  repair_design -slew_margin $repair_round_margin -cap_margin $repair_round_margin
   unset_dont_use $weak_buffers
-  repair_timing -hold -hold_margin $hold_margin
+
+  # An SRAM output over its capacitance limit has a long route to its capture register, since the router went round
+  # the crowded macro edge (pq_decode.memory_a dout1[24], 33.7 fF against 27.6 fF, release 1.2, first routing), and
+  # repair leaves a macro pin as it is. A buffer beside the pin then drives the register.
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set capacitance_report [sta::redirect_string_end]
+  foreach line [split $capacitance_report \n] {
+    if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> inst_name pin]} continue
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $sram_master} continue
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    set loads {}
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal]} {
+        lappend loads "[[$other getInst] getName]/[[$other getMTerm] getName]"
+      }
+    }
+    set box [$inst getBBox]
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+    set clearance [expr {$macro_halo + 2.0}]
+    if {[$pin_box yMax] >= [$box yMax]} {
+      set y [expr {[$box yMax] / double($dbu) + $clearance}]
+    } elseif {[$pin_box yMin] <= [$box yMin]} {
+      set y [expr {[$box yMin] / double($dbu) - $clearance}]
+    } elseif {[$pin_box xMin] <= [$box xMin]} {
+      set x [expr {[$box xMin] / double($dbu) - $clearance}]
+    } else {
+      set x [expr {[$box xMax] / double($dbu) + $clearance}]
+    }
+    regsub -all {[\[\]]+} "[$inst getName].${pin}_buffer" {_} buffer_name
+    insert_buffer -buffer_cell $sram_output_buffer -load_pins $loads -location [list $x $y] -buffer_name $buffer_name -net_name ${buffer_name}_net
+    puts "route: [$inst getName]/$pin over its capacitance limit, buffered at ([format %.1f $x], [format %.1f $y]) um"
+  }
+  repair_timing -hold -hold_margin 0.0
 
   # legalize with every unchanged cell locked
   set locked {}

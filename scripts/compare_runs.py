@@ -3,7 +3,7 @@
 
 Usage: compare_runs.py [--rst] --run LABEL BUILD SIGNOFF_REPORT CLOCK_LOG [--run ...]
 
-For each run, BUILD is its build folder of the base (build/gmap), SIGNOFF_REPORT the report.json of a full sign-off
+For each run, BUILD is its build folder of the base (build/gmap), whose route/global.log (or route.log) gives the first global route, SIGNOFF_REPORT the report.json of a full sign-off
 run on its final database, and CLOCK_LOG the printed output of scripts/clock_report.tcl on that database. The table
 gives cells, area, utilization, wire length, global-route overflow, setup and hold at each corner and mode, power in
 the workload run by group, static IR drop per rail, and the register clock tree's skew and insertion. A figure that a
@@ -50,13 +50,17 @@ def signoff_figures(path):
 
 
 def overflow(build):
-    text = read(Path(build) / "route" / "route.log")
+    # the first global route of the clock-tree database: global.log where the route stage has that session
+    log = Path(build) / "route" / "global.log"
+    if not log.is_file():
+        log = Path(build) / "route" / "route.log"
+    text = read(log)
     reports = text.split("Final congestion report:")
     if len(reports) < 2:
-        fail(f"{build}/route/route.log has no final congestion report")
+        fail(f"{log} has no final congestion report")
     match = re.search(r"^Total\s+(\d+)\s+(\d+)\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)", reports[1], re.M)
     if not match:
-        fail(f"{build}/route/route.log: unparsed congestion total")
+        fail(f"{log}: unparsed congestion total")
     return float(match.group(3)), int(match.group(6))
 
 
@@ -110,8 +114,8 @@ def main():
     row("Utilization after routing, %", [figure(c, "utilisation_pct") for c in columns], "{:.1f}")
     row("Wire length, mm", [figure(c, "wire_length_um") / 1000 for c in columns], "{:,.0f}")
     row("Vias", [figure(c, "vias") for c in columns], "{:,.0f}")
-    row("Global-route usage, %", [c["usage"] for c in columns], "{:.2f}")
-    row("Global-route overflow", [c["overflow"] for c in columns], "{:d}", change=False)
+    row("Global-route usage, first global route, %", [c["usage"] for c in columns], "{:.2f}")
+    row("Global-route overflow, first global route", [c["overflow"] for c in columns], "{:d}", change=False)
     for mode in MODES:
         for corner in CORNERS:
             for check in ("setup", "hold"):

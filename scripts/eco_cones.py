@@ -521,6 +521,8 @@ def main():
     parser.add_argument('--out', required=True)
     parser.add_argument('--patterns', type=int, default=512)
     parser.add_argument('--dont-use', nargs='*', default=[])
+    parser.add_argument('--incrementer', choices=['and-nand', 'nand-nor'], default='and-nand',
+                        help='form of the incrementers of a computed carry: AND, NAND and XNOR, or NAND, NOR and XOR')
     arguments = parser.parse_args()
     folder = os.path.dirname(os.path.abspath(arguments.out))
 
@@ -819,15 +821,45 @@ def main():
         if len(quads) > 4 or holding and len(quads) > 3:
             raise SystemExit(f'eco_cones: {bank} has {len(bits)} bits, more than one NAND of the quads covers')
 
-        # share each quad's AND among at most three gates
+        # share each quad's AND (or NAND) among at most three gates
         copies = {}
+        nand_nor = arguments.incrementer == 'nand-nor'
 
         def group(quad):
             made = copies.setdefault(quad, [])
             if not made or made[-1][1] == 3:
-                made.append([new_cell(f'sky130_fd_sc_hd__and{len(quads[quad])}_2', list(zip('ABCD', quads[quad])), 'X'), 0])
+                kind = 'nand' if nand_nor else 'and'
+                made.append([new_cell(f'sky130_fd_sc_hd__{kind}{len(quads[quad])}_2', list(zip('ABCD', quads[quad])),
+                                      'Y' if nand_nor else 'X'), 0])
             made[-1][1] += 1
             return made[-1][0]
+
+        if nand_nor:
+            # Each bit adds M = NOR of the quads' NANDs below it, the NAND of its own lower bits with the carry (or the
+            # inverted carry alone) and, in a held bank, the old top bit; every input then passes a NAND, a NOR and the
+            # XOR of the bit, one gate stage fewer than an AND, a NAND and an XNOR.
+            carry_low = []
+            for rank in range(len(bits)):
+                full, partial = divmod(rank, 4)
+                terms = [group(quad) for quad in range(full)]
+                lower = old_references[4 * full:rank] + [carry]
+                if len(lower) > 1:
+                    terms.append(new_cell(f'sky130_fd_sc_hd__nand{len(lower)}_2', list(zip('ABCD', lower)), 'Y'))
+                elif terms or holding:
+                    if not carry_low:
+                        carry_low.append(new_cell('sky130_fd_sc_hd__inv_2', [('A', carry)], 'Y'))
+                    terms.append(carry_low[0])
+                if holding:
+                    terms.append(old_references[-1])
+                if not terms:
+                    incremented[bits[rank][0]] = new_cell('sky130_fd_sc_hd__xor2_2', [('A', old_references[rank]), ('B', carry)], 'X')
+                    continue
+                if len(terms) == 1:
+                    incremented[bits[rank][0]] = new_cell('sky130_fd_sc_hd__xnor2_2', [('A', old_references[rank]), ('B', terms[0])], 'Y')
+                    continue
+                add = new_cell(f'sky130_fd_sc_hd__nor{len(terms)}_2', list(zip('ABCD', terms)), 'Y')
+                incremented[bits[rank][0]] = new_cell('sky130_fd_sc_hd__xor2_2', [('A', old_references[rank]), ('B', add)], 'X')
+            continue
 
         top_low = new_cell('sky130_fd_sc_hd__inv_2', [('A', old_references[-1])], 'Y') if holding else None
         for rank in range(len(bits)):
