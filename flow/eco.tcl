@@ -12,6 +12,8 @@ set change_limit 300
 set eco_setup_margin 0.3
 # Slew and capacitance repair of the edit keeps this percentage below the limits at placement.
 set eco_slew_margin 20
+# A routed edit with less setup slack than this at the slow corner is repaired once more on its extracted parasitics.
+set eco_route_margin 0.05
 # Form of the incrementers (scripts/eco_cones.py --incrementer): AND, NAND and XNOR. NAND, NOR and XOR has one gate
 # stage fewer, but its NOR gates of three and four inputs are slow at the slow corner, and it placed 0.27 ns worse and
 # needed 44 more repair cells (run r19).
@@ -593,30 +595,34 @@ check_placement
 global_connect
 
 # Count the change, and list it for the frozen check of sign-off
-set cells_added 0
-set cells_moved 0
-set changes [open $stage_dir/eco_changes.txt w]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    incr cells_added
-    puts $changes "added [[$inst getMaster] getName] $name"
-  } elseif {[lindex [dict get $before $name] 1] ne [$inst getLocation]} {
-    incr cells_moved
-    puts $changes "moved [[$inst getMaster] getName] $name"
-  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    incr cells_moved
-    puts $changes "resized [[$inst getMaster] getName] $name"
+proc write_changes {} {
+  set block [ord::get_db_block]
+  set cells_added 0
+  set cells_moved 0
+  set changes [open $::stage_dir/eco_changes.txt w]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::before $name]} {
+      incr cells_added
+      puts $changes "added [[$inst getMaster] getName] $name"
+    } elseif {[lindex [dict get $::before $name] 1] ne [$inst getLocation]} {
+      incr cells_moved
+      puts $changes "moved [[$inst getMaster] getName] $name"
+    } elseif {[lindex [dict get $::before $name] 0] ne [[$inst getMaster] getName]} {
+      incr cells_moved
+      puts $changes "resized [[$inst getMaster] getName] $name"
+    }
   }
-}
-dict for {name place} $before {
-  if {[$block findInst $name] eq "NULL"} {
-    puts $changes "removed [lindex $place 0] $name"
+  dict for {name place} $::before {
+    if {[$block findInst $name] eq "NULL"} {
+      puts $changes "removed [lindex $place 0] $name"
+    }
   }
+  close $changes
+  puts "eco: $cells_added cells added, $cells_moved moved or resized, $::removed_cells removed"
+  expect [expr {$cells_added + $cells_moved <= $::change_limit}] "cells added and moved, [expr {$cells_added + $cells_moved}] of $::change_limit allowed"
 }
-close $changes
-puts "eco: $cells_added cells added, $cells_moved moved or resized, $removed_cells removed"
-expect [expr {$cells_added + $cells_moved <= $change_limit}] "cells added and moved, [expr {$cells_added + $cells_moved}] of $change_limit allowed"
+write_changes
 
 # Stop here when only the placed edit is wanted
 if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "placement"} {
@@ -660,27 +666,127 @@ global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
 global_connect
 
 # Route the changed nets. The router can stop with DRT-1231 on a pin without an access point on a net that the ECO
-# did not touch. The wires of that net then come off too, and the router runs again.
-for {set attempt 1} {1} {incr attempt} {
-  set router_log $stage_dir/router_$attempt.log
-  if {![catch {tee -file $router_log [list detailed_route -output_drc $stage_dir/drc.rpt -verbose 1]} message]} break
-  set in [open $router_log]
-  set blocked [regexp -all -inline {Pin (\S+) does not have access point} [read $in]]
-  close $in
-  if {![llength $blocked] || $attempt == 3} {
-    error $message
+# did not touch. The wires of that net then come off too, and the router runs again. Then repair the antennas of the
+# rerouted nets.
+proc route_changed {round} {
+  for {set attempt 1} {1} {incr attempt} {
+    set router_log $::stage_dir/router_${round}_$attempt.log
+    if {![catch {tee -file $router_log [list detailed_route -output_drc $::stage_dir/drc.rpt -verbose 1]} message]} break
+    set in [open $router_log]
+    set blocked [regexp -all -inline {Pin (\S+) does not have access point} [read $in]]
+    close $in
+    if {![llength $blocked] || $attempt == 3} {
+      error $message
+    }
+    foreach {- pin} $blocked {
+      unroute_nets [list [[sta::sta_to_db_pin [get_pins [string map {\\ {}} $pin]]] getNet]]
+      puts "eco: $pin has no access point, its net goes back to the router"
+    }
   }
-  foreach {- pin} $blocked {
-    unroute_nets [list [[sta::sta_to_db_pin [get_pins [string map {\\ {}} $pin]]] getNet]]
-    puts "eco: $pin has no access point, its net goes back to the router"
+  for {set pass 1} {$pass <= 3 && [check_antennas] > 0} {incr pass} {
+    repair_antennas $::diode_cell -iterations 5 -ratio_margin 30
+    global_connect
+    detailed_route -output_drc $::stage_dir/drc.rpt -verbose 1
   }
 }
+route_changed first
 
-# repair the antennas of the rerouted nets
-for {set pass 1} {$pass <= 3 && [check_antennas] > 0} {incr pass} {
-  repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+# Extract the routed edit and time it. Where routing cost more than the placement estimate showed, or left a pin over
+# the slew or capacitance limits, size and repair once more on the extracted parasitics and route the changed nets
+# again: in run r19 routing took 0.5 ns from the rounding paths and left three pins 0.03 ns over the slew limit.
+define_process_corner -ext_model_index 0 X
+proc extract_and_read {prefix} {
+  foreach {corner rules} [list slow $::rc_rules_max fast $::rc_rules_min] {
+    extract_parasitics -ext_model_file $rules
+    write_spef ${prefix}_$corner.spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner ${prefix}_$corner.spef
+  }
+}
+extract_and_read $stage_dir/${design}_first
+report_corners "eco: first route"
+set routed_setup [expr {[sta::worst_slack_scene slow max] * 1e9}]
+set routed_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$routed_setup < $eco_route_margin || $routed_misses > 0} {
+  set before_round {}
+  foreach inst [$block getInsts] {
+    dict set before_round [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  set pins_round {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set pins_round [$net getName] [net_pins $net]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      dict set new_set $inst 1
+    }
+  }
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch]} continue
+    set free 0
+    foreach iterm [$net getITerms] {
+      if {[dict exists $new_set [$iterm getInst]] || [dict exists $loaded_drivers [$iterm getInst]]} {
+        set free 1
+        break
+      }
+    }
+    if {!$free} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+  # The global routes of the first round no longer match every net once antenna repair has added diodes, and repair
+  # then stops with RSZ-0074, so every net is routed globally again before repair.
+  global_route -congestion_report_file $stage_dir/congestion_first.rpt
+  global_route -start_incremental
+  size_for_setup $new_set $loaded_drivers
+  set_dont_use $slow_buffers
+  if {[catch {repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin} message]} {
+    puts "eco: slew repair on the routes stopped: $message"
+  }
+  unset_dont_use $slow_buffers
+  if {[catch {repair_timing -hold -hold_margin 0.0} message]} {
+    puts "eco: hold repair on the routes stopped: $message"
+  }
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+  report_corners "eco: repaired on the routes"
+  legalize_new_cells $before_round
+  check_placement
   global_connect
-  detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+  write_changes
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_round $name] && [dict get $before_round $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
+        dict set touched [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && (![dict exists $pins_round [$net getName]] || [dict get $pins_round [$net getName]] ne [net_pins $net])} {
+      dict set touched [$net getName] 1
+    }
+  }
+  set reroute {}
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      lappend reroute $net
+    }
+  }
+  unroute_nets $reroute
+  puts "eco: [llength $reroute] nets to route again after repair on the routes"
+  global_route -end_incremental -congestion_report_file $stage_dir/congestion_second.rpt
+  global_connect
+  route_changed second
 }
 set antenna_nets [check_antennas -report_file $stage_dir/antenna.rpt]
 expect [expr {$antenna_nets == 0}] "$antenna_nets antenna nets"
@@ -704,7 +810,6 @@ write_sdc -no_timestamp $stage_dir/$design.sdc
 puts "eco: database, DEF, netlist and SDC written"
 
 # extract each corner
-define_process_corner -ext_model_index 0 X
 set rc_rules_nom [file join [file dirname $rc_rules_max] rules.openrcx.sky130A.nom.calibre]
 foreach {corner rules} [list slow $rc_rules_max typical $rc_rules_nom fast $rc_rules_min] {
   extract_parasitics -ext_model_file $rules

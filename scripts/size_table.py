@@ -21,6 +21,7 @@ ORIGINS = [
     ("setup repair clones and load splits", "clone*, split*", r"(clone\d+|split\d*)$"),
     ("port buffers", "input*, output*", r"(input|output)\d+$"),
     ("SRAM input drivers", "*.macro.PIN_driver*", r".+\.macro\.(addr|csb|web|wmask)\w*_driver\d+$"),
+    ("SRAM output buffers of the routing repair", "*.macro.dout*_buffer*", r".+\.macro\.dout\w*_buffer\d+$"),
     ("scan input buffers", "scan_in_*_buffer*", r"scan_in_\d+_buffer\d+$"),
     ("macro clock pin buffers", "*_clk0_buffer*, *_clk1_buffer*", r".+_clk[01]_buffer\d+$"),
     ("clock tree buffers", "clkbuf_*", r"clkbuf_.+"),
