@@ -102,7 +102,10 @@ def main():
         if change:
             difference = values[-1] - values[0]
             percent = f" ({100 * difference / values[0]:+.1f}%)" if values[0] else ""
-            cells.append(form.format(difference).replace("+-", "-") + percent if difference else "none")
+            text = form.format(difference)
+            if difference > 0 and not text.startswith("+"):
+                text = "+" + text
+            cells.append(text + percent if difference else "none")
         else:
             cells.append("")
         rows.append([name] + cells)
@@ -124,8 +127,8 @@ def main():
     row("Power in the workload run, mW (estimate)", [figure(c, "power_mw") for c in columns], "{:.1f}")
     for key, name in (("clock", "clock network"), ("sequential", "registers"), ("combinational", "combinational logic"),
                       ("macro", "macros")):
-        row(f"  of which {name}, mW", [figure(c, f"{key}_power_mw") for c in columns], "{:.2f}")
-    row("  of which leakage, mW", [figure(c, "leakage_power_mw") for c in columns], "{:.3f}")
+        row(f"Power of the {name}, mW", [figure(c, f"{key}_power_mw") for c in columns], "{:.2f}")
+    row("Power in leakage, mW", [figure(c, "leakage_power_mw") for c in columns], "{:.3f}")
     for rail in ("VDD", "VSS"):
         row(f"Static IR drop, {rail}, % (estimate)", [c["drops"][rail] for c in columns], "{:.3f}")
     for corner, name in (("slow", "ss"), ("fast", "ff")):

@@ -171,11 +171,13 @@ reason = "Cells that the rounding ECO itself changes, as its change list gives t
 # make eco-signoff runs first); it is not edited by hand.
 except = [
   "settings.round_reg",
-  "_065960_", "_065961_", "_066081_", "_066105_", "_066215_", "_067632_", "_067660_", "_067802_", "_067854_",
-  "_067909_", "_067934_", "_069990_", "_069993_", "_070000_", "_070031_", "_070033_", "_070042_", "_070056_",
-  "_070074_", "_070130_", "_070160_", "_070535_", "_070539_", "_070543_", "_070544_", "_070548_", "_070583_",
-  "_070644_", "_070707_", "_093638_", "_093639_", "_097331_",
-  "wire16983", "place5307", "place5306", "place5426", "place5739",
+  "_64169_", "_64614_", "_65926_", "_66236_", "_68173_", "_68253_", "_68305_", "_68307_", "_68316_", "_68330_",
+  "_68333_", "_68348_", "_68349_", "_68352_", "_68353_", "_68354_", "_68355_", "_68356_", "_68357_", "_68361_",
+  "_68362_", "_68363_", "_68364_", "_68365_", "_68366_", "_68368_", "_68780_", "_68804_", "_68834_", "_68850_",
+  "_68867_", "_68873_", "_68878_", "_68883_", "_68884_", "_68886_", "_68888_", "_68889_", "_68893_", "_68894_",
+  "_68895_", "_68896_", "_69074_", "_90259_", "_90799_", "place3693", "place3968", "place4566", "place4567",
+  "place4571", "place5045",
+  "place3126",
 ]
 
 # The ECO's own targets: at most 300 cells added or moved, and each kind of change recorded
