@@ -594,6 +594,49 @@ legalize_new_cells $before
 check_placement
 global_connect
 
+# Hold every net that touches neither a new cell nor a base gate that may be resized, so that repair buffers no other
+# base net, and return the held nets
+proc hold_base_nets {new_set loaded_drivers} {
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch]} continue
+    set free 0
+    foreach iterm [$net getITerms] {
+      if {[dict exists $new_set [$iterm getInst]] || [dict exists $loaded_drivers [$iterm getInst]]} {
+        set free 1
+        break
+      }
+    }
+    if {!$free} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  return $held
+}
+
+# Legalization moves what repair added or resized, which cost run r19 0.4 ns on the reciprocal bank before routing.
+# Time the legal placement and size once more, then legalize again.
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    dict set new_set $inst 1
+  }
+}
+estimate_parasitics -placement
+report_corners "eco: legalized"
+report_banks "eco: legalized"
+set held_nets [hold_base_nets $new_set $loaded_drivers]
+size_for_setup $new_set $loaded_drivers
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+legalize_new_cells $before
+check_placement
+global_connect
+estimate_parasitics -placement
+report_corners "eco: sized after legalization"
+report_banks "eco: sized after legalization"
+
 # Count the change, and list it for the frozen check of sign-off
 proc write_changes {} {
   set block [ord::get_db_block]
@@ -724,21 +767,7 @@ if {$routed_setup < $eco_route_margin || $routed_misses > 0} {
       dict set new_set $inst 1
     }
   }
-  set held_nets {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net isDoNotTouch]} continue
-    set free 0
-    foreach iterm [$net getITerms] {
-      if {[dict exists $new_set [$iterm getInst]] || [dict exists $loaded_drivers [$iterm getInst]]} {
-        set free 1
-        break
-      }
-    }
-    if {!$free} {
-      $net setDoNotTouch 1
-      lappend held_nets $net
-    }
-  }
+  set held_nets [hold_base_nets $new_set $loaded_drivers]
   # The global routes of the first round no longer match every net once antenna repair has added diodes, and repair
   # then stops with RSZ-0074, so every net is routed globally again before repair.
   global_route -congestion_report_file $stage_dir/congestion_first.rpt
