@@ -921,6 +921,12 @@ and the routed base keeps 1.70 ns on the reciprocal bank and 1.82 ns on the limi
 corner (table above, run r19), 0.13 and 0.36 ns more than run r08. The reserve that the base holds is
 therefore 1.70 ns, and no RTL was changed for more.
 
+On that base the edit misses: its best attempt routes at -0.292 ns and leaves three pins of one base net
+at 0.790 ns of slew (run r19, three attempts). The cells that sizing adds or enlarges find free sites only
+away from the crowded street round the boundary banks, since every other base cell stays where it is,
+and legalizing them costs 0.37 to 0.46 ns before routing. Release 1.2's ECO revision is therefore not
+signed off, and release 1.1 ships; the record of run r19 gives what the next attempt should change.
+
 The new register stands on an ungated leaf of clk beside the existing register nearest to the centroid
 of its loads, between the boundary banks and the CORDIC, and joins scan chain 5 after the chain flop
 nearest to it, so that chain 5 holds 666 flops and the chains stay at 665 or 666. Its input comes from

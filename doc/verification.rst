@@ -270,29 +270,40 @@ Equivalence of the ECO revision
 
 The ECO revision is judged against its own sources, the copy of the frozen tree that ``make eco-src``
 patches with eco/round.patch. Three proofs stand behind it, and their files stay in the build folder.
+Release 1.1 built the edit on the base of run r08 (run r17); release 1.2 builds it again on the base
+without the unread cells (run r19, the third attempt, which the release run r20 repeats). The ECO
+revision of release 1.2 misses setup and slew, so its proofs show the function, not a signed-off
+revision.
 
 .. list-table::
    :header-rows: 1
 
    * - Proof
      - What it compares
-     - Result in run r17
+     - Release 1.1, run r17
+     - Release 1.2, run r19
      - Files
    * - ECO stage, before editing
      - base and patched netlists register by register, then each new function against the patched netlist
        (scripts/eco_cones.py, ABC ``&fraig``)
-     - 6,064 endpoints proved unchanged, 30 changed, all 31 new functions (30 endpoints and the new register's
-       input) proved equal, among them the values of the adder's propagate, generate and carry terms that
-       the incrementers read
-     - build/eco/final/eco_endpoints.blif, eco_carry.blif, eco_result.blif and their swept copies
+     - 6,064 endpoints proved unchanged, 30 changed, all 31 new functions (30 endpoints and the new
+       register's input) proved equal, among them the values of the adder's propagate, generate and
+       carry terms that the incrementers read
+     - 6,064 endpoints proved unchanged, 30 changed (11 of them alike in simulation), 1,437 of the 1,473
+       cone nets that simulate alike proved equal to database nets, and all 31 new functions proved
+       equal, the copied rounding carries (11 gates mapped again into 9) among them
+     - build/eco/final/eco_endpoints.blif, eco_cones.blif, eco_carry.blif, eco_result.blif and their swept
+       copies
    * - sign-off equiv
      - the ECO netlist against the resynthesized patched RTL (build/eco/synth/gmap.v), register by register
      - every compare point proved
+     - every compare point proved (61 outputs; next states, clocks and resets of 5,328 registers)
      - build/signoff/gmap_eco/equiv/ (points.txt is empty)
    * - sign-off rtl
      - the ECO netlist against the patched RTL
      - passes; 6 of 17,364 compare points rest on 20,000 random cycles and not on a proof: the square[1]
        registers of the linearize and PQ-decode evaluators of each channel, which are the same in the base
+     - passes; the same 6 of 17,364 compare points rest on 20,000 random cycles
      - build/signoff/gmap_eco/rtl/points.txt
 
 Both sign-off items compare with scan_en and test_mode at 0. The scan outputs are not compared, because the

@@ -179,3 +179,21 @@ A dash marks a figure that the stage does not give.
      - 0
      - 0
      - 2,604,210 / 2,606,905
+   * - r19 base of release 1.2: no unread cells, ECO reserve, route in three sessions
+     - 0e4aa17 to 0c76978
+     - base GDS, SIGNOFF PASS (--record)
+     - +0.235
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 2,518,037
+   * - r19 ECO attempts 1 to 4 on that base, 100 gates and one flop
+     - 0c76978, 0f71059, 0cd2fe4
+     - ECO GDS; attempt 3 SIGNOFF FAIL (slack, electrical)
+     - -0.292 (attempt 3)
+     - -2.208
+     - +0.080
+     - 0
+     - 0
+     - 153 cells added, 51 moved, 4 resized in place, 1 removed

@@ -102,12 +102,13 @@ def main():
     if not units:
         fail(f"no UNITS in {def_path}")
     dbu = int(units.group(1))
+    # compare names without their escapes, which the change list and the DEF may write differently
+    names = {name.replace("\\", ""): kind for name, kind in kinds.items()}
     places = {}
     for name, x, y in re.findall(r"^\s*-\s+(\S+)\s+\S+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M):
         name = name.replace("\\", "")
-        if name in kinds or name.replace("\\", "") in kinds:
+        if name in names:
             places[name] = (int(x) / dbu, int(y) / dbu)
-    names = {name.replace("\\", ""): kind for name, kind in kinds.items()}
     missing = [name for name in names if name not in places]
     if missing:
         fail(f"{len(missing)} cells not placed in {def_path}, first {missing[0]}")
