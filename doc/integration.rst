@@ -18,7 +18,7 @@ Release 1.2
 Release 1.2 (commit 0f71059) rebuilds the base revision without the 10,078 synthesized cells that served
 no function (the Baboon-GMAP specification, section Size). Its base revision is signed off (run r19,
 and the clean release run r20, whose base database is its database of record). Its ECO revision, rebuilt
-on that base, missed setup and slew in three attempts (best -0.294 ns at ss_100C_1v60, run r19), so
+on that base, missed setup and slew in three attempts (best -0.292 ns at ss_100C_1v60 in sign-off, run r19), so
 release 1.2 does not ship and release 1.1's views stay the ones to place. If you take release 1.2's base
 revision alone, this is what changes for integration:
 

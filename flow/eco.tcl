@@ -403,12 +403,38 @@ global_connect
 
 # Legalize the new cells with every base cell locked
 proc legalize_new_cells {before} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  # Base cells within this many micrometres of a new or resized cell may shift to make room (0: none may)
+  set radius [expr {[info exists ::env(ECO_NEIGHBOUR_RADIUS)] ? $::env(ECO_NEIGHBOUR_RADIUS) : 0}]
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      lappend changed [$inst getLocation]
+    }
+  }
   set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+      set near 0
+      if {$radius > 0 && ![[$inst getMaster] isBlock] && ![string match "TAP_*" $name] && ![string match "PHY_*" $name] &&
+          ![regexp {__(s?df|s?dl|clk|conb|diode)} [[$inst getMaster] getName]] && ![string match "clk*" $name] &&
+          ![string match "clock_pad*" $name]} {
+        lassign [$inst getLocation] x y
+        foreach place $changed {
+          lassign $place cx cy
+          if {abs($cx - $x) <= $radius * $dbu && abs($cy - $y) <= $radius * $dbu} {
+            set near 1
+            break
+          }
+        }
+      }
+      if {!$near} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
     }
   }
   detailed_placement

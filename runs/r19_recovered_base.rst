@@ -180,6 +180,13 @@ incrementer was removed, and the stage builds the quad incrementer behind the co
      - first route -0.280 ns; the second round changed nothing; 1 pin at 0.83 ns of slew
      - 177 / 63
 
+Two further trials at 4 threads (commit 5 below) let base cells within a radius of each new or resized
+cell shift during legalization (``ECO_NEIGHBOUR_RADIUS``; flip-flops, clock cells, ties and diodes stay
+locked). With 6 µm the legalization cost fell to 0.06 ns on the reciprocal bank and 0.27 ns on the limit
+bank (-0.014 ns after sizing again), but 540 base cells moved, and 693 cells added or moved break the
+limit of 300; with 2 µm, 184 moved (348 in all) and the limit bank stood at -0.145 ns. Neither was
+routed. The setting stays at 0 (no base cell shifts).
+
 ``signoff run --record`` on attempt 3's database (4 threads) failed two checks, and every other check
 passed:
 
@@ -192,6 +199,11 @@ passed:
          frozen (with the generated except list), goals (204 cells added or moved), clocks, power (146.6 mW,
          estimate), ir (0.66% and 0.69%, estimate), bench, coverage, mutants and the rest
    SIGNOFF FAIL gmap_eco (not signed off): 28 passed; failed: slack, electrical
+
+The own checks pass on attempt 3's database: four-state on the patched RTL with the rounding case (852
+cycles, no control output unknown), scan shift through six chains of 666 flops and two of 665, and the
+clock and capture reports; on the base database they pass too, and scripts/measure.py lists the
+utilization target as open.
 
 Reading of the miss. The worst path of attempt 3 runs from the base's old bit 15 of the reciprocal
 (``_68353_``, an XOR that the stage resized to xor2_4, 38 fF, 0.47 ns of slew) through a repair buffer,
@@ -381,3 +393,10 @@ rests on the SRAM's typical view, so the power and the IR drop are estimates.
      - PASS
      -
 
+The removed cells took 2.8 mW of combinational power and 0.7 mW of clock power (the tree, with the same
+5,327 register sinks, has an insertion delay of 3.94 ns at ss in place of 4.12 ns), and the registers
+and macros are unchanged. Of the 146.5 mW that remain, the macros take 84.6 mW (58%, from the SRAM's
+typical view), the clock network 28.1 mW (19%), combinational logic 17.9 mW and the registers 15.9 mW. A
+job on the clock tree can therefore win at most the 28.1 mW of the network itself, less what the
+registers' clock pins and the macros' clock inputs need. The first global route's usage fell from 16.18%
+to 15.35% with no overflow before or after.
