@@ -197,3 +197,12 @@ A dash marks a figure that the stage does not give.
      - 0
      - 0
      - 153 cells added, 51 moved, 4 resized in place, 1 removed
+   * - r20 make signoff of both revisions from a clean checkout, release 1.2
+     - 0f71059
+     - base SIGNOFF PASS, release PASS; ECO SIGNOFF OPEN, release FAIL (slack, electrical)
+     - +0.235 / -0.292
+     - 0 / -2.208
+     - +0.080 / +0.080
+     - 0
+     - 0
+     - 2,518,037 / 2,520,227

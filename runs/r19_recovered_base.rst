@@ -180,7 +180,7 @@ incrementer was removed, and the stage builds the quad incrementer behind the co
      - first route -0.280 ns; the second round changed nothing; 1 pin at 0.83 ns of slew
      - 177 / 63
 
-Two further trials at 4 threads (commit 5 below) let base cells within a radius of each new or resized
+Two further trials at 4 threads (commit d89fe00) let base cells within a radius of each new or resized
 cell shift during legalization (``ECO_NEIGHBOUR_RADIUS``; flip-flops, clock cells, ties and diodes stay
 locked). With 6 µm the legalization cost fell to 0.06 ns on the reciprocal bank and 0.27 ns on the limit
 bank (-0.014 ns after sizing again), but 540 base cells moved, and 693 cells added or moved break the

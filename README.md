@@ -11,91 +11,118 @@ settings arrive as CRC-checked packets in vertical blanking.
 
 ## Targets and results
 
-Both revisions ship. The base revision truncates, and the ECO revision rounds the interpolated
-boundary fields and the boundary hue while CONTROL bit 2 (round) is 1, with one added register. Figures come from
-the runs named, at SAMPLE_BITS 12, on the commit that adds each run record (runs/). Placement figures use
-estimated wire parasitics, and routed figures are the sign-off command's own, from parasitics extracted
-afresh. Macro timing rests on the SRAM's typical-only Liberty with a 10% derate, so every macro path
-figure is an estimate.
+Two releases stand. **Release 1.1 (commit 4344c37) is the release that ships**: both revisions are
+signed off there (run r18). Release 1.2 removes the 10,078 synthesized cells that served no function
+and gives the ECO a reserve derived from its edit. Its base revision is signed off (runs r19 and r20),
+but its ECO revision, rebuilt on the new base with 100 gates and one flop, missed setup and slew in
+three recorded attempts (best -0.292 ns at sign-off, run r19), so by the rule set for this release,
+release 1.1 remains the one that ships, and the miss stands in signoff/pending. The table gives release 1.2's figures, with
+release 1.1's ECO revision for comparison.
 
-| Target | Specification | Base revision | ECO revision | Source |
-|---|---|---|---|---|
-| Clock | 11.111 ns (90 MHz) at ss_100C_1v60, 0.33 ns setup uncertainty, 5% OCV | +0.188 ns in mode func, every corner and mode positive | +0.060 ns in mode func (limit interpolator), every corner and mode positive | base r08, r10, r18; ECO r17, r18 |
-| Hold | at ff_n40C_1v95, 50 ps uncertainty | +0.070 ns | +0.067 ns, no delay cell added | r08; r17 |
-| Scan shift | 25 MHz, eight chains | every corner positive in mode shift; 8 chains of 665 or 666 flops shift clean | mode shift positive; six chains of 666 and two of 665, shift clean | r08; r17, scripts/scan_shift.py |
-| Throughput | one pixel per cycle, no stall | 1.0 pixel per cycle in the workload run | 1.0 | bench, `bench_pixels_per_cycle` |
-| Latency | constant, at most 44 cycles | 43 cycles in every run | 43 cycles in every run | bench, `bench_latency_cycles` |
-| Size | about 38,000 placed cells planned, corrected to the measured size in the specification's Size section; sign-off's planned size `cells` 76,000 bounds the synthesized count, buffers and ties aside, at 1.5 times (114,000) | 63,748 synthesized (56,074 buffers and ties aside), 80,869 placed after routing (taps and fill aside) | size check passes; 81,091 placed | r08, scripts/size_table.py; r17 |
-| ECO change | 60 to 120 gates and one flop, at most 300 cells added or moved | | 214 gates and one flop in the edit, above the planned 60 to 120 (see Status); 227 cells added and 32 moved (259 of 300), 38 resized (6 of them in place), 5 removed | r17 |
-| Frozen design | floorplan, macros, grid, clock tree, pins, pin order, outline | | outline, pins, pin order, clock tree, placement and met5 unchanged but for the listed cells | r17, frozen |
-| Outline | about 1.5:1, long side west to east; die 5.28 to 5.334 mm² | 2,799.1 by 1,868.6 µm core, 1.50:1, die 5.333 mm² | the same | r03, r08, lock and goals on the base database; r17 |
-| Starting utilization | 46% | 45.9% | | r08, scripts/measure.py |
-| Routing layers | signals on met1 to met4, met5 power only | met5 carries no signal wire | the same | r08; r17 |
-| Accuracy (DR-1) | grey ramp of PQ codes 0 to 1,000 monotonic, within two codes | monotonic, worst 2 codes | bench run ramp passes | bench run ramp, `python3 -m model.accuracy` |
-| Coverage | 90% of lines and branches | 100% of lines, 95.6% of branches | passes | `make bench`, r08; `make eco-bench`, r17 |
-| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 (the same three equivalent survivors) | r08; r17 |
-| DRC, LVS | clean | clean (density not checked) | clean, LVS clean (density not checked) | r08; r17 |
-| Antennas | clean | clean | clean | r08; r17 |
-| Slew, capacitance | 0.75 ns and the cells' limits | no miss | no miss (run r16 missed on eight pins, see Status) | r08; r17 |
-| Clock-pin slew | 150 ps at typical | no pin over | no pin over | r08; r17 |
-| Clock skew, insertion | reported | 0.71 ns over registers at ss (0.85 ns with macro pins), 0.26 ns at ff; mean insertion 4.12 ns at ss and 1.52 ns at ff | the same (0.71, 0.85 and 0.26 ns; 4.12 and 1.52 ns) | r08, r17, scripts/clock_report.tcl |
-| Power | reported | 149.9 mW in the workload run, estimate | 150.0 mW, estimate | r08; r17 |
-| Static IR drop | at most 3% per rail, SRAMs at 5 mW | 0.67% on VDD, 0.70% on VSS, estimate | 0.67% on VDD, 0.70% on VSS, estimate | r09; r17 |
-| Match with the RTL and the synthesized netlist | register by register | rtl and equiv pass | rtl (against the patched RTL) and equiv (against its resynthesis) pass | r08; r17 |
+Figures come from the runs named, at SAMPLE_BITS 12 (runs/). Placement figures use estimated wire
+parasitics, and routed figures are the sign-off command's own, from parasitics extracted afresh. Macro
+timing rests on the SRAM's typical-only Liberty with a 10% derate, so every macro path figure, the
+power and the IR drop are estimates.
+
+| Target | Specification | Base revision, release 1.2 | ECO revision, release 1.2 (not signed off) | ECO revision, release 1.1 (ships) | Source |
+|---|---|---|---|---|---|
+| Clock | 11.111 ns (90 MHz) at ss_100C_1v60, 0.33 ns setup uncertainty, 5% OCV | +0.235 ns in mode func, every corner and mode positive | -0.292 ns in mode func (16 reciprocal and limit endpoints), third attempt; every other corner and mode positive | +0.060 ns | base r19, r20; ECO r19; release 1.1 r17, r18 |
+| Hold | at ff_n40C_1v95, 50 ps uncertainty | +0.080 ns | +0.080 ns | +0.067 ns | r19; r17 |
+| Scan shift | 25 MHz, eight chains | every corner positive in mode shift; 8 chains of 665 or 666 flops shift clean | six chains of 666 and two of 665, shift clean | six chains of 666 and two of 665, shift clean | r19, r20, scripts/scan_shift.py; r17 |
+| Throughput | one pixel per cycle, no stall | 1.0 pixel per cycle in the workload run | 1.0 | 1.0 | bench, `bench_pixels_per_cycle` |
+| Latency | constant, at most 44 cycles | 43 cycles in every run | 43 | 43 | bench, `bench_latency_cycles` |
+| Size | about 38,000 placed cells planned, corrected to the measured size in the specification's Size section; sign-off's planned size `cells` 76,000 bounds the synthesized count, buffers and ties aside, at 1.5 times (114,000) | 53,670 synthesized (50,994 buffers and ties aside), 67,365 placed after routing (taps and fill aside); no cell drives only unread kept wires | size check passes | 81,091 placed | r19, scripts/size_table.py; r17 |
+| ECO change | 60 to 120 gates and one flop, at most 300 cells added or moved | | 100 gates and one flop; 153 cells added and 51 moved (204 of 300), 55 resized (4 in place), 1 removed | 214 gates and one flop; 227 added and 32 moved (259 of 300) | r19; r17 |
+| Frozen design | floorplan, macros, grid, clock tree, pins, pin order, outline | | unchanged but for the listed cells (frozen passes with the generated list) | unchanged but for the listed cells | r19; r17 |
+| Outline | about 1.5:1, long side west to east; die 5.28 to 5.334 mm² | 2,799.1 by 1,868.6 µm core, 1.50:1, die 5.333 mm², the outline of RTL freeze | the same | the same | r19, lock and goals |
+| Starting utilization | 46% | 44.7% in the outline kept from RTL freeze (45.9% in releases 1.0 and 1.1); open, see Status | | | r19, scripts/measure.py |
+| Routing layers | signals on met1 to met4, met5 power only | met5 carries no signal wire | the same | the same | r19; r17 |
+| Accuracy (DR-1) | grey ramp of PQ codes 0 to 1,000 monotonic, within two codes | monotonic, worst 2 codes | bench run ramp passes | passes | bench run ramp, `python3 -m model.accuracy` |
+| Coverage | 90% of lines and branches | 100% of lines, 95.6% of branches | passes | passes | `make bench`, r19; `make eco-bench` |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | r19; r17 |
+| DRC, LVS | clean | clean (density not checked) | clean, LVS clean | clean | r19; r17 |
+| Antennas | clean | clean | clean | clean | r19; r17 |
+| Slew, capacitance | 0.75 ns and the cells' limits | no miss | 3 pins of one base net at 0.790 ns (pending) | no miss | r19; r17 |
+| Clock-pin slew | 150 ps at typical | no pin over | no pin over | no pin over | r19; r17 |
+| Clock skew, insertion | reported | 0.64 ns over registers at ss, 0.24 ns at ff; mean insertion 3.94 ns at ss and 1.44 ns at ff | the same tree | 0.71 and 0.26 ns; 4.12 and 1.52 ns | r19, scripts/clock_report.tcl; r17 |
+| Power | reported | 146.5 mW in the workload run (149.9 mW in release 1.1), estimate | 146.6 mW, estimate | 150.0 mW, estimate | r19; r17 |
+| Static IR drop | at most 3% per rail, SRAMs at 5 mW | 0.66% on VDD, 0.69% on VSS, estimate | 0.66% and 0.69%, estimate | 0.67% and 0.70%, estimate | r19; r17 |
+| Match with the RTL and the synthesized netlist | register by register | rtl and equiv pass | rtl and equiv pass | pass | r19; r17 |
 
 ## Status
 
-Closed: the specification, interface and review documents, the bit-exact reference model, the full
-RTL at SAMPLE_BITS 12, the self-checking testbench with ten runs, coverage and mutants in CI, the whole
-flow from synthesis to GDS, the sign-off of both revisions, the hand-off views of both revisions with
-their read-back (`make views`, `eco-views`), the pin order file that the floorplan reads
-(constraints/gmap_pins.csv), the integration guide and the ECO's equivalence proofs (the verification
-document). CI (`.ci/run`, which runs `make ci`) passed in 25 minutes from a clean checkout of 4344c37
-with an empty HOME, with the release run beside it on the machine. The size target was corrected, because the planned 38,000 placed cells were
-an estimate from before synthesis and the block at SAMPLE_BITS 12 places to 80,869 (run r08). The
-base revision also passes the locked outline goal (die 5,333,159 µm², `signoff run --only
-lock,design,bench,placement,goals` on the run r08 database).
+Release 1.1 ships. It is commit 4344c37: both revisions signed off, rebuilt from a clean clone in run
+r18. To build it, check out 4344c37 in a clean clone and run `make signoff THREADS=8` (2 hours 2
+minutes in run r18). Release 1.0 is commit a0b1941 (the base signed off, the ECO with a setup miss,
+run r15); build it the same way from that commit.
 
-`make signoff` ran from a clean checkout of 8b99ff8 (run r08) in 1 hour 41 minutes. Every sign-off
-check and the four own checks passed, but record failed, because runs/signoff.csv still held the
-figures of run r06 from before RTL freeze. `signoff run --record` on the same database (run r09)
-renewed the file. With that commit (3c44578) pulled into the same clone, `make signoff` found every
-stage up to date and gave SIGNOFF PASS, lock and record included, and the own checks passed (run
-r10). The base revision is therefore signed off. The design is one flat level, so flat timing across a
-hierarchy does not apply.
+Release 1.2, closed:
 
-The ECO revision is signed off. Run r17 (commit 5b99039) gave SIGNOFF PASS on its database, setup
-+0.060 ns at ss_100C_1v60, and its own checks pass (four-state on the patched RTL with rounding on,
-scan shift through the eight chains, the clock and capture reports). Its fourth and
-fifth attempts (runs r16 and r17) read the whole worst path of run r14 and rebuilt the incrementers so
-that the base adder's late carry passes three fast gates before one AOI gate and the XNOR of each bit,
-with the all-ones terms built from the adder's propagate and generate terms (the specification's ECO
-plan). Run r16 met setup but left eight pins of one base net at 0.767 ns of slew. Run r17 repairs slew
-20% below the limits and passes. The edit has 214 gates and one flop, more than the 60 to 120 gates
-that the requirements expect, because the parallel all-ones terms and the copies of the carry cost
-gates. It stays within the locked limit of 300 cells added or moved (259), and signoff/pending lists
-the gate count as the project's own item. The earlier attempts are runs r11 to r14 (the last missed
-setup by 0.353 ns on eleven limit and six reciprocal endpoints).
+- The 10,078 synthesized cells that drove only the adders' unread kept prefix wires are removed at
+  their cause: flow/synth.tcl drops the keep mark after ABC and purges what then drives nothing, with
+  the reason beside the commands. ABC's mapping is unchanged, master for master
+  (`scripts/size_table.py --before`), the RTL and the testbench are unchanged, and equiv, rtl,
+  bench, coverage and mutants pass as before. The size table shows 0 such cells (the specification's
+  Size section, run r19). The tie cells fell with them from 2,061 to 92.
+- The before-and-after table against run r08 is in the record of run r19 (scripts/compare_runs.py):
+  13,504 fewer placed cells (-16.7%), 12.4% less cell area, 5.4% less wire, 3.4 mW less power in the
+  workload run (combinational logic -2.8 mW, clock network -0.7 mW, registers and macros unchanged,
+  estimates), setup +0.235 ns and hold +0.080 ns, clock insertion 3.94 ns at ss (4.12 before).
+- The outline, pin order, macro places, power grid and clock plan are kept. At the same outline the
+  starting utilization is 44.7%, below the 46% target: the locked die-area goal (5.28 to 5.334 mm²)
+  allows no die more than 1% smaller, and a smaller core would change the pins, the strap ends and the
+  abstract view that integration places against. scripts/measure.py and `make check-floorplan` hold
+  the outline and list the utilization target as open.
+- The ECO reserve is derived from the edit (the specification's ECO plan): 2.1 ns on the interpolator
+  outputs, none on the boundary address. The base holds 1.70 ns of it (reciprocal bank; 1.82 ns on
+  the limit bank), 0.13 and 0.36 ns more than run r08; placement and sizing could not hold the whole
+  2.1 ns, and no RTL was changed for it.
+- The ECO stage finds every base object by simulation and proof (scripts/eco_cones.py), and the
+  frozen except list of signoff/gmap_eco.toml is written by scripts/eco_frozen.py from the stage's
+  change list; the stage ran on the new base with no base name edited. The edit has 100 gates and
+  one flop, within the 60 to 120 that the requirements expect.
+- The route stage runs in three sessions, since the incremental global route stopped with GRT-0228,
+  and its repair round no longer degrades the database (run r19).
+- The base revision of release 1.2 gives SIGNOFF PASS (run r19, `signoff run --record`), and
+  `make signoff THREADS=8` from a clean clone of 0f71059 with an empty HOME and no build folder took
+  1 hour 55 minutes (run r20): the base gave SIGNOFF PASS in `signoff run` and in `signoff run
+  --release`, lock and record included, with every own check passing, and the run rebuilt run r19's
+  databases of both revisions byte for byte. The renewed runs/signoff.csv and signoff/pending
+  (commits 03343ef and 45e4cb6) were merged into that clone during its route stage, before any
+  sign-off; the record of run r20 says so.
+- `make views views-check` and `make eco-views eco-views-check` rebuilt the hand-off views of both
+  revisions from the run r19 databases (whose netlist, DEF and SDC the release run r20 rebuilt byte for
+  byte) and read them back: PASS, with no unconstrained endpoint in either mode. The LEF's size and its
+  124 pins with all 329 shapes, and gmap_pins.csv, equal release 1.1's for both revisions
+  (`python3 scripts/compare_lef_pins.py` against release 1.1's LEF, `diff` of the pin order files).
+- CI (`.ci/run`, which runs `make ci`) passed in 18 minutes from a clean checkout of 03343ef with an
+  empty HOME, with the release run beside it on the machine.
 
-Release 1.0 is commit a0b1941: the base revision signed off, the ECO revision with its setup miss
-listed (run r15). To build it, check out a0b1941 in a clean clone and run `make signoff`. Release 1.1
-is commit 4344c37, with both revisions signed off. From a clean clone of it with an empty HOME and no
-build folder, `make signoff THREADS=8` took 2 hours 2 minutes (run r18): 62 minutes to the base GDS,
-then the base's sign-off, own checks and release run beside the ECO's layout, sign-off, own checks and
-release run. Both revisions gave SIGNOFF PASS in `signoff run` and in `signoff run --release`, lock and
-record included, and every own check passed. The rebuilt base netlist and DEF equal those of run r08,
-and the rebuilt ECO database equals run r17's. `make eco-views eco-views-check` then rebuilt the ECO
-revision's hand-off views and read them back. The figures in the table come from runs r08 to r18, on
-commit 4344c37 or earlier; later commits change only documents and signoff/pending.
+Release 1.2, open:
 
-Open: the ECO edit's 214 gates against the 60 to 120 that the requirements expect (signoff/pending),
-and its small setup margin (+0.060 ns at ss on the limit interpolator), so a later change there must be
-judged after routing. At 12 bits the worst colour error over random in-gamut colours is 2.1 to 3.0 dE_ITP, and the
-compressor leaves colours more than four times beyond the boundary outside it (see the specification's
-Accuracy section). Synthesis keeps about 10,000 cells that drive only the adder's kept group terms,
-which no logic reads (the specification's Size section). They are part of the frozen base. Since
-`flow/config.tcl` names the pin order file, a `make signoff` in a build folder from before commit
-47a8309 rebuilds the base from synthesis.
+- The ECO revision of release 1.2 is not signed off. Three recorded attempts missed (run r19); the
+  best, attempt 3, misses setup by 0.292 ns (16 endpoints of the reciprocal and limit banks) and
+  leaves three pins at 0.790 ns of slew. Legalizing the cells that repair adds or resizes, with
+  every other base cell locked, costs 0.37 to 0.46 ns on the crowded street round the boundary banks,
+  and the base holds 1.70 ns of the 2.1 ns reserve. By the rule for this release, release 1.1 remains
+  the one that ships; signoff/pending lists both items with this figure and cause, and the record of
+  run r19 gives the next steps. Attempt 4 (sizing again after legalization, commit 0cd2fe4) and two
+  trials that let nearby base cells shift (d89fe00) did not close it within the 300-cell limit.
+  In run r20 the ECO revision gave SIGNOFF OPEN in `signoff run` (29 passed, slack and electrical open)
+  and SIGNOFF FAIL in `--release`, which admits no open item, so `make signoff` fails as it should.
+- The starting utilization target (44.7% against 46%), as above.
+- The router's retry step in flow/eco.tcl stopped once with `invalid command name "}"` in a trial at 4
+  threads; it was not read further.
+- Unchanged from release 1.1: at 12 bits the worst colour error over random in-gamut colours is 2.1 to
+  3.0 dE_ITP, and the compressor leaves colours more than four times beyond the boundary outside it
+  (the specification's Accuracy section); DRC density and glitch power are not checked; 6 of 17,364
+  rtl compare points rest on random cycles.
+
+The figures of release 1.2 come from runs r19 and r20, on commits 0e4aa17 to 0f71059 (the release run
+builds 0f71059); later commits change only documents, runs/signoff.csv, signoff/pending and the
+generated except list of signoff/gmap_eco.toml, apart from flow/eco.tcl for ECO attempt 4 and two
+trials (commits 0cd2fe4 and d89fe00), which no release run includes.
+
 
 ## RTL freeze
 
@@ -127,6 +154,7 @@ The test command, which CI runs through `.ci/run`, is:
 | `make signoff` | both revisions to GDS, then side by side for each revision `signoff run`, its own checks and `signoff run --release`, outside CI; fails when either revision fails any of them |
 | `make eco-src`, `eco-bench` | the rounding ECO's patched copy of the sources in build/eco/src, and its bench sign-off |
 | `make eco-synth`, `eco`, `eco-gds` | synthesis of the patched copy, the ECO stage on the base database into build/eco/final, and its GDS |
+| `make eco-frozen` | writes the frozen except list of signoff/gmap_eco.toml from the ECO stage's change list (`eco-signoff` runs it first) |
 | `make eco-checks`, `eco-signoff` | the own checks on the ECO revision, and `signoff run signoff/gmap_eco.toml` followed by them |
 | `make eco-image` | the picture of the ECO's area with its added and resized cells marked |
 | `make views`, `eco-views` | the hand-off views of each revision (GDS, LEF, Liberty, netlists, SPEF, SDC, pin order) in build/gmap/views and build/eco/views; `views-check` and `eco-views-check` read them back |
