@@ -933,8 +933,14 @@ nearest to it, so that chain 5 holds 666 flops and the chains stay at 665 or 666
 the packet decoder's CONTROL write and has the whole cycle. New cells are placed at the mean of the pins
 that they connect, sized for setup 0.3 ns above zero with every base cell held except the gates that
 drive new cells and five levels in front of them, and repaired for slew and capacitance 20% below the
-limits, since routing costs the placement estimates about 0.15 to 0.27 ns and some slew (runs r14, r16). Hold is repaired only on changed paths, with
-no margin beyond the SDC's hold uncertainty, so that no base path gets a delay cell.
+limits, since routing costs the placement estimates about 0.15 to 0.27 ns and some slew (runs r14, r16).
+Hold is repaired only on changed paths, with no margin beyond the SDC's hold uncertainty, so that no
+base path gets a delay cell. From release 1.2 the stage also times the routed edit on its own extraction
+and, below 0.05 ns of setup or with a slew or capacitance miss, routes every net globally again, sizes
+and repairs once more on the routes and routes the changed nets again; in run r19 that round stopped
+with RSZ-0074 and won 0.08 ns. Commit 0cd2fe4, after release 1.2's run, also sizes once more after
+legalization. The frozen except list of the sign-off configuration is written from the stage's change
+list by scripts/eco_frozen.py.
 
 Soft-knee compressor
 ~~~~~~~~~~~~~~~~~~~~
