@@ -95,8 +95,9 @@ Release 1.2, closed:
   byte) and read them back: PASS, with no unconstrained endpoint in either mode. The LEF's size and its
   124 pins with all 329 shapes, and gmap_pins.csv, equal release 1.1's for both revisions
   (`python3 scripts/compare_lef_pins.py` against release 1.1's LEF, `diff` of the pin order files).
-- CI (`.ci/run`, which runs `make ci`) passed in 18 minutes from a clean checkout of 03343ef with an
-  empty HOME, with the release run beside it on the machine.
+- CI (`.ci/run`, which runs `make ci`) passed in 17 minutes (16 min 39 s) from a clean checkout of
+  99bff19 with an empty HOME and the machine otherwise idle, and in 18 minutes from 03343ef with the
+  release run beside it.
 
 Release 1.2, open:
 
