@@ -15,7 +15,7 @@ commands). ABC runs on the same netlist with the same mark as before, so its map
 
 ::
 
-   size_table: /var/cache/.../r08/synth/gmap.v: 63,758 cells, 10,078 driving only unread kept wires; the other 53,680 against this run's 53,680
+   size_table: RUN_R08_BUILD/synth/gmap.v: 63,758 cells, 10,078 driving only unread kept wires; the other 53,680 against this run's 53,680
    size_table: every one of 119 masters has as many cells in both mappings
    size_table: 0 synthesized cells drive only kept adder wires that nothing reads (0 buffers), 0 of them in the final netlist
 

@@ -2,7 +2,7 @@ Run 20: release 1.2, make signoff of both revisions from a clean checkout
 =========================================================================
 
 ``make signoff THREADS=8`` ran on a fresh clone of commit 0f71059 with an empty HOME and no build folder,
-from 22:44:45 to 00:40:03 UTC (1 hour 55 minutes), with ../shared beside the clone. CI (run on a clean clone
+from 22:44:45 to 00:40:03 UTC (1 hour 55 minutes). CI (run on a clean clone
 of 03343ef) and development runs of the ECO stage at 4 threads shared the machine with it for parts of
 that time. At 23:19:13, while the clone was in its route stage and before any sign-off had started,
 commits 03343ef and 45e4cb6 were merged into it (fast-forward). They change only runs/signoff.csv (the
