@@ -89,6 +89,7 @@ checks: $(BUILD)/final/$(DESIGN).gds
 	@mkdir -p $(BUILD)/checks
 	STAGE_DIR=$(BUILD)/checks CAPTURE_DB=$(BUILD)/final/$(DESIGN).odb $(OPENROAD) -no_init -exit scripts/capture_report.tcl
 	python3 scripts/measure.py
+	ROOM_DB=$(BUILD)/final/$(DESIGN).odb $(OPENROAD) -no_init -exit scripts/eco_room.tcl | tee $(BUILD)/eco_room.log
 
 # Full sign-off of both revisions from a clean checkout, outside CI. Once the base GDS stands, two parts run side by
 # side: the base's sign-off, own checks and release run, and the ECO's layout on the base database (synthesis of the

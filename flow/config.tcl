@@ -92,6 +92,26 @@ set sram_slew 0.3
 set setup_margin 0.0
 set repair_moves unbuffer,sizeup,swap,clone,split
 
+# ECO room
+# The rounding ECO reconnects the D pins of these interpolator registers. Placement keeps the given number of sites
+# free at the centre of each bank, and scripts/eco_room.tcl holds the final database to the free sites that it wants
+# within the given distance of those nets together. The amounts are derived in the specification's ECO plan.
+set eco_room_sites {limit_blend 1210 reciprocal_blend 1610}
+set eco_room_distance 10.0
+set eco_room_run_sites 8
+set eco_room_total_sites 2800
+
+proc eco_room_registers {} {
+  set names {}
+  for {set bit 0} {$bit < 16} {incr bit} {
+    lappend names "boundary.reciprocal_blend.value\\\[$bit\\\]_reg"
+  }
+  for {set bit [expr {16 - $::sample_bits}]} {$bit < 16} {incr bit} {
+    lappend names "boundary.limit_blend.value\\\[$bit\\\]_reg"
+  }
+  return $names
+}
+
 # routing
 set min_routing_layer met1
 set max_routing_layer met4

@@ -93,6 +93,7 @@ puts "place: scan_en tree of $tree_buffers buffers"
 # Place again, driven by timing. One timing pass at a single overflow keeps the run short, since each pass repairs the
 # whole netlist.
 global_placement -timing_driven -timing_driven_net_reweight_overflow $timing_overflow -density $place_density
+
 estimate_parasitics -placement
 
 # Drive every used SRAM address, enable and mask pin from a strong buffer placed just outside the macro halo beside the
@@ -163,6 +164,82 @@ puts "place: $captured read-data capture registers moved beside their pins"
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
+global_connect
+
+# Keep room for the rounding ECO at the centre of each interpolator bank, taken over the registers that it reconnects
+# and the gates that drive them. The room is filled with fixed decap cells named as fill, so that the legalizer moves
+# the cells there out of it and every later stage leaves it free. The ECO stage removes them with the rest of the fill
+# and places the edit there.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set core [$block getCoreArea]
+set room_cells {
+  sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4
+  sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+}
+set room_count 0
+foreach {bank sites} $eco_room_sites {
+  set points {}
+  foreach name [eco_room_registers] {
+    if {![string match "boundary.$bank.*" $name]} continue
+    set pin [[$block findInst $name] findITerm D]
+    lappend points [lrange [$pin getAvgXY] 1 2]
+    foreach iterm [[$pin getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend points [lrange [$iterm getAvgXY] 1 2]
+      }
+    }
+  }
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  set row_count [expr {int(ceil(sqrt($sites * $site_width / double($row_height))))}]
+  set row_sites [expr {int(ceil($sites / double($row_count)))}]
+  set x0 [expr {[$core xMin] + (($x - $row_sites * $site_width / 2 - [$core xMin]) / $site_width) * $site_width}]
+  set x1 [expr {$x0 + $row_sites * $site_width}]
+  set y0 [expr {[$core yMin] + int(round(($y - $row_count * $row_height / 2.0 - [$core yMin]) / $row_height)) * $row_height}]
+  set y1 [expr {$y0 + $row_count * $row_height}]
+
+  # fill each row of the room between the fixed cells in it
+  set fixed_boxes {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} continue
+    set box [$inst getBBox]
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach row [$block getRows] {
+    set row_y [[$row getBBox] yMin]
+    if {$row_y < $y0 || $row_y >= $y1} continue
+    set fixed {}
+    foreach box $fixed_boxes {
+      lassign $box box_x0 box_y0 box_x1 box_y1
+      if {$box_y0 <= $row_y && $box_y1 > $row_y} {
+        lappend fixed [list $box_x0 $box_x1]
+      }
+    }
+    lappend fixed [list $x1 $x1]
+    set position $x0
+    foreach span [lsort -integer -index 0 $fixed] {
+      lassign $span start end
+      foreach master_name $room_cells {
+        set master [[ord::get_db] findMaster $master_name]
+        while {$position + [$master getWidth] <= $start} {
+          set inst [odb::dbInst_create $block $master FILL_ROOM_$room_count]
+          $inst setOrient [$row getOrient]
+          $inst setLocation $position $row_y
+          $inst setPlacementStatus FIRM
+          incr position [$master getWidth]
+          incr room_count
+        }
+      }
+      set position [expr {max($position, $end)}]
+    }
+  }
+  puts [format "place: ECO room of %s, %d rows of %d sites from (%.1f, %.1f) um" $bank $row_count $row_sites \
+    [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]]
+}
+puts "place: $room_count fill cells hold the ECO room"
 global_connect
 
 # legalize
