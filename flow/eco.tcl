@@ -1,5 +1,17 @@
 # Rounding ECO on the routed database
 
+# Run this file as Tcl's source reads it, whole. OpenROAD reads a script in blocks while running it, so a change saved
+# to the file during a run is read at the old offsets: in a trial of run r19 that printed a retry message from the
+# middle of the router loop and stopped with invalid command name "}".
+if {![info exists ::eco_read_whole]} {
+  set ::eco_read_whole 1
+  if {[catch {source [info script]} message options]} {
+    puts "Error: [dict get $options -errorinfo]"
+    exit 1
+  }
+  exit
+}
+
 source [file join [file dirname [info script]] setup.tcl]
 set base_dir $::env(ECO_BASE_DIR)
 set base_netlist $::env(ECO_BASE_NETLIST)
@@ -19,6 +31,14 @@ set eco_route_margin 0.05
 # needed 44 more repair cells (run r19).
 set incrementer [expr {[info exists ::env(ECO_INCREMENTER)] ? $::env(ECO_INCREMENTER) : "and-nand"}]
 
+# The stage runs in two sessions, as the route stage does. The edit session edits, places, repairs and routes the base
+# database and writes the routed edit with the state that the repair session reads. The repair session repairs what the
+# extracted routes of the edit still miss, so it can be run again on its own from those files.
+set session [expr {[info exists ::env(ECO_SESSION)] ? $::env(ECO_SESSION) : "edit"}]
+if {$session ni {edit repair}} {
+  error "eco: unknown session $session, expected edit or repair"
+}
+
 # Print the worst slack of each corner
 proc report_corners {stage} {
   foreach corner {slow fast} {
@@ -26,6 +46,12 @@ proc report_corners {stage} {
       [expr {[sta::worst_slack_scene $corner max] * 1e9}] [expr {[sta::worst_slack_scene $corner min] * 1e9}]]
   }
   report_tns -digits 3
+}
+
+# Print the slew and capacitance misses
+proc report_limits {stage} {
+  puts [format "%s: %d slew and %d capacitance misses" $stage [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count]]
 }
 
 # Connect a pin to a net and remember both nets for rerouting
@@ -39,8 +65,283 @@ proc rewire {iterm net} {
   dict set ::touched [$net getName] 1
 }
 
-# read the base database with its extracted parasitics
-load_design $base_dir/final/$design.odb
+# List a net's pins by cell and pin name
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
+
+# Legalize the new cells with every base cell locked
+proc legalize_new_cells {before} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  # Base cells within this many micrometres of a new or resized cell may shift to make room (0: none may)
+  set radius [expr {[info exists ::env(ECO_NEIGHBOUR_RADIUS)] ? $::env(ECO_NEIGHBOUR_RADIUS) : 0}]
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      lappend changed [$inst getLocation]
+    }
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+      set near 0
+      if {$radius > 0 && ![[$inst getMaster] isBlock] && ![string match "TAP_*" $name] && ![string match "PHY_*" $name] &&
+          ![regexp {__(s?df|s?dl|clk|conb|diode)} [[$inst getMaster] getName]] && ![string match "clk*" $name] &&
+          ![string match "clock_pad*" $name]} {
+        lassign [$inst getLocation] x y
+        foreach place $changed {
+          lassign $place cx cy
+          if {abs($cx - $x) <= $radius * $dbu && abs($cy - $y) <= $radius * $dbu} {
+            set near 1
+            break
+          }
+        }
+      }
+      if {!$near} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Print the worst setup slack at the slow corner of the moved endpoints of each register bank
+proc report_banks {stage} {
+  set worst {}
+  foreach connect $::eco_connects {
+    lassign $connect name pin
+    if {$name eq ""} continue
+    set bank [regsub {\\?\[\d+\\?\]_reg$} $name {}]
+    set sta_pin [get_pins -quiet "$name/$pin"]
+    if {[llength $sta_pin] != 1} {
+      error "eco: no single pin $name/$pin for the bank report"
+    }
+    set slack [get_property $sta_pin slack_max]
+    if {![dict exists $worst $bank] || $slack < [dict get $worst $bank]} {
+      dict set worst $bank $slack
+    }
+  }
+  dict for {bank slack} $worst {
+    puts [format "%s: %s worst setup slack %.3f ns" $stage $bank $slack]
+  }
+}
+
+# Size for setup, holding every cell that is neither new nor a base gate that may be resized.
+# In the edit session the incremental router can stop setup repair with GRT-0703 on a pin that a resize moved. The moves
+# made so far stand, and the later steps still run. In the repair session a stop ends the stage.
+proc size_for_setup {new_set loaded_drivers} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $new_set $inst] && ![dict exists $loaded_drivers $inst] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  if {$::session eq "edit"} {
+    set code [catch {repair_timing -setup -setup_margin $::eco_setup_margin -sequence sizeup,buffer,clone \
+      -skip_pin_swap -skip_buffer_removal} message options]
+  } else {
+    # Call the resizer's setup repair directly, because repair_timing makes the routes the parasitics source again on a
+    # routed design. The arguments are those that repair_timing passes for the options above: margin, TNS end, passes,
+    # iterations, repairs a pass, footprint, verbose, sequence, phases, then the skip flags (pin swap, cloning, size
+    # down, buffering, buffer removal, last gasp, VT swap, critical VT swap).
+    rsz::set_max_utilization 0.0
+    set code [catch {rsz::repair_setup [sta::time_ui_sta $::eco_setup_margin] 1.0 10000 -1 1 0 0 sizeup,buffer,clone "" \
+      1 0 0 0 1 0 0 0} message options]
+  }
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+  if {$code && $::session eq "repair"} {
+    return -options $options $message
+  } elseif {$code} {
+    puts "eco: setup repair stopped: $message"
+  }
+}
+
+# Bar the delay cells and the weak buffers from slew repair, because it took dlymetal6s2s_1 and clkdlybuf4s18_2 as
+# buffers on the rounding paths.
+set slow_buffers {
+  sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6
+  sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+  sky130_fd_sc_hd__dly* sky130_fd_sc_hd__clkdly*
+}
+
+# Hold every net that touches neither a new cell nor a base gate that may be resized, so that repair buffers no other
+# base net, and return the held nets
+proc hold_base_nets {new_set loaded_drivers} {
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch]} continue
+    set free 0
+    foreach iterm [$net getITerms] {
+      if {[dict exists $new_set [$iterm getInst]] || [dict exists $loaded_drivers [$iterm getInst]]} {
+        set free 1
+        break
+      }
+    }
+    if {!$free} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  return $held
+}
+
+# Count the change against the base, and list it for the frozen check of sign-off
+proc write_changes {} {
+  set block [ord::get_db_block]
+  set cells_added 0
+  set cells_moved 0
+  set cells_removed 0
+  set changes [open $::stage_dir/eco_changes.txt w]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::before $name]} {
+      incr cells_added
+      puts $changes "added [[$inst getMaster] getName] $name"
+    } elseif {[lindex [dict get $::before $name] 1] ne [$inst getLocation]} {
+      incr cells_moved
+      puts $changes "moved [[$inst getMaster] getName] $name"
+    } elseif {[lindex [dict get $::before $name] 0] ne [[$inst getMaster] getName]} {
+      incr cells_moved
+      puts $changes "resized [[$inst getMaster] getName] $name"
+    }
+  }
+  dict for {name place} $::before {
+    if {[$block findInst $name] eq "NULL"} {
+      incr cells_removed
+      puts $changes "removed [lindex $place 0] $name"
+    }
+  }
+  close $changes
+  puts "eco: $cells_added cells added, $cells_moved moved or resized, $cells_removed removed"
+  expect [expr {$cells_added + $cells_moved <= $::change_limit}] "cells added and moved, [expr {$cells_added + $cells_moved}] of $::change_limit allowed"
+}
+
+# Take the wires off every net of a cell that is new, resized or moved since the record, and off every net whose pins
+# changed since then, and return the number of nets
+proc unroute_changed {before pins_before} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
+        dict set ::touched [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && (![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [net_pins $net])} {
+      dict set ::touched [$net getName] 1
+    }
+  }
+  set reroute {}
+  foreach name [dict keys $::touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      lappend reroute $net
+    }
+  }
+  unroute_nets $reroute
+  return [llength $reroute]
+}
+
+# Take the wires off nets
+proc unroute_nets {nets} {
+  foreach net $nets {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+# Route the changed nets, then repair the antennas of the rerouted nets.
+# Where the router stops with DRT-1231 (a pin without an access point) on a net that still has its wires, they come off
+# and the router runs again, three times at most. On a net that the router routes itself, which has no wires, it would
+# stop the same way again, so the stage ends there. tee returns only the message ID, so the pins are read from the
+# router's log.
+proc route_changed {round} {
+  set block [ord::get_db_block]
+  set rerouted {}
+  for {set attempt 1} {1} {incr attempt} {
+    set router_log $::stage_dir/router_${round}_$attempt.log
+    if {![catch {tee -file $router_log [list detailed_route -output_drc $::stage_dir/drc.rpt -verbose 1]} message options]} break
+    if {$message ne "DRT-1231"} {
+      return -options $options $message
+    }
+    set in [open $router_log]
+    set blocked [regexp -all -inline -line {^\[ERROR DRT-1231\] Pin (\S+) does not have access point$} [read $in]]
+    close $in
+    set pins [lsort -unique [lmap {line pin} $blocked {set pin}]]
+    if {![llength $pins]} {
+      error "eco: the router stopped with DRT-1231, but $router_log names no pin"
+    }
+    if {$attempt == 3} {
+      error "eco: the router stopped with DRT-1231 on its third attempt, on [join $pins {, }]"
+    }
+    set nets {}
+    foreach pin $pins {
+      set separator [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$separator - 1}]]]
+      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$separator + 1}] end]]}]
+      if {$iterm eq "NULL"} {
+        error "eco: the router stopped with DRT-1231 on $pin, which is no pin of the database"
+      }
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [dict exists $nets [$net getName]]} continue
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+        error "eco: $pin has no access point, and its net has no wires to take off, so the router would stop there again"
+      }
+      dict set nets [$net getName] $net
+      puts "eco: $pin has no access point, the wires of [$net getName] come off and the router runs again"
+    }
+    unroute_nets [dict values $nets]
+    set rerouted [dict merge $rerouted $nets]
+  }
+  if {$attempt > 1} {
+    puts "eco: the router finished on attempt $attempt"
+  }
+  dict for {name net} $rerouted {
+    if {[$net getWire] eq "NULL"} {
+      error "eco: $name, whose wires came off for the router, is still unrouted"
+    }
+  }
+
+  for {set pass 1} {$pass <= 3 && [check_antennas] > 0} {incr pass} {
+    repair_antennas $::diode_cell -iterations 5 -ratio_margin 30
+    global_connect
+    detailed_route -output_drc $::stage_dir/drc.rpt -verbose 1
+  }
+}
+
+# Extract both corners into SPEF files and time with them
+proc extract_and_read {prefix} {
+  foreach {corner rules} [list slow $::rc_rules_max fast $::rc_rules_min] {
+    extract_parasitics -ext_model_file $rules
+    write_spef ${prefix}_$corner.spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner ${prefix}_$corner.spef
+  }
+}
+
+# read the base database, or the routed edit, with its extracted parasitics
+if {$session eq "edit"} {
+  load_design $base_dir/final/$design.odb
+  set spef_prefix $base_dir/final/$design
+} else {
+  load_design $stage_dir/${design}_first.odb
+  set spef_prefix $stage_dir/${design}_first
+}
 set ::clock_tree_built 1
 read_sdc $flow_dir/../constraints/gmap_flow.sdc
 set_wire_parasitics
@@ -50,13 +351,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_placement_padding -masters $tie_cell -left 1 -right 1
 foreach corner {slow fast} {
-  read_spef -corner $corner $base_dir/final/${design}_$corner.spef
+  read_spef -corner $corner ${spef_prefix}_$corner.spef
 }
 
 # Drop the reserve that the flow kept on the interpolator outputs. The ECO spends it, and sign-off times these paths
 # against the full period.
 unset_path_exceptions -to [get_pins {boundary.limit_blend.value*_reg/D boundary.reciprocal_blend.value*_reg/D}]
-report_corners "eco: base"
 
 # give the SRAM inputs the gate area of the sign-off LEF
 foreach mterm [[[ord::get_db] findMaster $sram_master] getMTerms] {
@@ -64,6 +364,122 @@ foreach mterm [[[ord::get_db] findMaster $sram_master] getMTerms] {
     [$mterm createDefaultAntennaModel] addGateAreaEntry $antenna_gate_area
   }
 }
+
+if {$session eq "repair"} {
+
+  # read the state of the edit session
+  source $stage_dir/eco_state.tcl
+  source $stage_dir/eco_edit.tcl
+  set new_set {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      dict set new_set $inst 1
+    }
+  }
+  set loaded_drivers {}
+  foreach name $resizable {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: $name, a base gate that may be resized, is not in the routed edit"
+    }
+    dict set loaded_drivers $inst 1
+  }
+
+  # Repair once more where the first route misses the route margin or leaves a pin over the slew or capacitance
+  # limits: in run r19 routing took 0.5 ns from the rounding paths and left three pins 0.03 ns over the slew limit.
+  set routed_setup [expr {[sta::worst_slack_scene slow max] * 1e9}]
+  set routed_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts [format "eco: first route, worst setup slack %.3f ns against a margin of %.2f ns, %d slew and capacitance misses" \
+    $routed_setup $eco_route_margin $routed_misses]
+  set touched {}
+  if {$routed_setup < $eco_route_margin || $routed_misses > 0} {
+    set before_round {}
+    foreach inst [$block getInsts] {
+      dict set before_round [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    set pins_round {}
+    foreach net [$block getNets] {
+      if {![$net isSpecial]} {
+        dict set pins_round [$net getName] [net_pins $net]
+      }
+    }
+
+    # Repair with the placement as the parasitics source. repair_timing makes the routes the source on a routed
+    # database, and the resizer then builds its buffer trees from the global routes, which the router only restores
+    # from the guides of a routed net. On those it stopped with RSZ-0074 on nets that no step had changed, and on a net
+    # that the router had routed afresh it crashed. The extracted parasitics stay on every net until repair changes it,
+    # and a changed net is then estimated from its placement. Hold repair builds no buffer tree, so repair_timing
+    # serves for it.
+    global_route -start_incremental
+    est::set_parasitics_src placement
+    set held_nets [hold_base_nets $new_set $loaded_drivers]
+    size_for_setup $new_set $loaded_drivers
+    report_corners "eco: sized on the routes"
+    set_dont_use $slow_buffers
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+    unset_dont_use $slow_buffers
+    report_limits "eco: slew repaired on the routes"
+    repair_timing -hold -hold_margin 0.0
+    foreach net $held_nets {
+      $net setDoNotTouch 0
+    }
+    report_corners "eco: repaired on the routes"
+    report_limits "eco: repaired on the routes"
+    report_banks "eco: repaired on the routes"
+
+    # legalize what this repair changed and route it
+    legalize_new_cells $before_round
+    check_placement
+    global_connect
+    puts "eco: [unroute_changed $before_round $pins_round] nets to route again after repair on the routes"
+    global_route -end_incremental -congestion_report_file $stage_dir/congestion_second.rpt
+    global_connect
+    route_changed second
+  } else {
+    puts "eco: the first route needs no repair"
+  }
+  write_changes
+  set antenna_nets [check_antennas -report_file $stage_dir/antenna.rpt]
+  expect [expr {$antenna_nets == 0}] "$antenna_nets antenna nets"
+
+  # Fill again, as the final stage does. The fill takes no padding, so the padding of the tie cells comes off first.
+  set_placement_padding -masters $tie_cell -left 0 -right 0
+  set decap_cells {
+    sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
+  }
+  set fill_cells {sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+  filler_placement -prefix FILL_ [concat $decap_cells $fill_cells]
+  global_connect
+  check_placement
+
+  # Write the database, DEF and netlist before extraction, which drops the router's patches.
+  write_db $stage_dir/$design.odb
+  write_def $stage_dir/$design.def
+  write_verilog -remove_cells [concat $decap_cells $fill_cells $tap_cell] $stage_dir/$design.v
+  write_sdc -no_timestamp $stage_dir/$design.sdc
+  puts "eco: database, DEF, netlist and SDC written"
+
+  # extract each corner
+  define_process_corner -ext_model_index 0 X
+  set rc_rules_nom [file join [file dirname $rc_rules_max] rules.openrcx.sky130A.nom.calibre]
+  foreach {corner rules} [list slow $rc_rules_max typical $rc_rules_nom fast $rc_rules_min] {
+    extract_parasitics -ext_model_file $rules
+    write_spef $stage_dir/${design}_$corner.spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $stage_dir/${design}_$corner.spef
+  }
+  report_corners "eco: routed"
+  report_banks "eco: routed"
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_checks -path_delay max -corner slow -fields {slew capacitance fanout} -digits 3 > $stage_dir/worst_setup.rpt
+  report_checks -path_delay min -corner fast -fields {slew capacitance fanout} -digits 3 > $stage_dir/worst_hold.rpt
+  finish_stage eco
+  exit
+}
+
+report_corners "eco: base"
 
 # remove fill and decap
 set removed_fill 0
@@ -79,9 +495,6 @@ puts "eco: $removed_fill fill and decap cells removed"
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-proc net_pins {net} {
-  lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
 }
 set pins_before {}
 foreach net [$block getNets] {
@@ -401,47 +814,6 @@ foreach entry $new_registers {
 }
 global_connect
 
-# Legalize the new cells with every base cell locked
-proc legalize_new_cells {before} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  # Base cells within this many micrometres of a new or resized cell may shift to make room (0: none may)
-  set radius [expr {[info exists ::env(ECO_NEIGHBOUR_RADIUS)] ? $::env(ECO_NEIGHBOUR_RADIUS) : 0}]
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-      lappend changed [$inst getLocation]
-    }
-  }
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
-      set near 0
-      if {$radius > 0 && ![[$inst getMaster] isBlock] && ![string match "TAP_*" $name] && ![string match "PHY_*" $name] &&
-          ![regexp {__(s?df|s?dl|clk|conb|diode)} [[$inst getMaster] getName]] && ![string match "clk*" $name] &&
-          ![string match "clock_pad*" $name]} {
-        lassign [$inst getLocation] x y
-        foreach place $changed {
-          lassign $place cx cy
-          if {abs($cx - $x) <= $radius * $dbu && abs($cy - $y) <= $radius * $dbu} {
-            set near 1
-            break
-          }
-        }
-      }
-      if {!$near} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-}
 legalize_new_cells $before
 
 # Time the edit with placement estimates on every net. Sign-off extraction of the routed result follows at the end.
@@ -461,26 +833,6 @@ proc report_carries {stage} {
 }
 report_carries "eco: edited"
 
-# Print the worst setup slack at the slow corner of the moved endpoints of each register bank
-proc report_banks {stage} {
-  set worst {}
-  foreach connect $::eco_connects {
-    lassign $connect name pin
-    if {$name eq ""} continue
-    set bank [regsub {\\?\[\d+\\?\]_reg$} $name {}]
-    set sta_pin [get_pins -quiet "$name/$pin"]
-    if {[llength $sta_pin] != 1} {
-      error "eco: no single pin $name/$pin for the bank report"
-    }
-    set slack [get_property $sta_pin slack_max]
-    if {![dict exists $worst $bank] || $slack < [dict get $worst $bank]} {
-      dict set worst $bank $slack
-    }
-  }
-  dict for {bank slack} $worst {
-    puts [format "%s: %s worst setup slack %.3f ns" $stage $bank $slack]
-  }
-}
 report_banks "eco: edited"
 report_checks -path_delay max -corner slow -digits 3 -fields {slew capacitance fanout} > $stage_dir/edited_setup.rpt
 report_checks -path_delay min -corner fast -digits 3 > $stage_dir/edited_hold.rpt
@@ -557,34 +909,9 @@ foreach inst [dict keys $loaded_drivers] {
 
 # Size the new cells for setup, with buffers and clones on their paths, repair slew and capacitance where that left a
 # net over the limits, and size again.
-# The incremental router can stop setup repair with GRT-0703 on a pin that a resize moved. The moves made so far
-# stand, and the later steps still run.
-proc size_for_setup {new_set loaded_drivers} {
-  set held {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![dict exists $new_set $inst] && ![dict exists $loaded_drivers $inst] && ![$inst isDoNotTouch]} {
-      $inst setDoNotTouch 1
-      lappend held $inst
-    }
-  }
-  if {[catch {repair_timing -setup -setup_margin $::eco_setup_margin -sequence sizeup,buffer,clone -skip_pin_swap \
-    -skip_buffer_removal} message]} {
-    puts "eco: setup repair stopped: $message"
-  }
-  foreach inst $held {
-    $inst setDoNotTouch 0
-  }
-}
 size_for_setup $new_set $loaded_drivers
 report_corners "eco: sized"
 
-# Bar the delay cells and the weak buffers from slew repair, because it took dlymetal6s2s_1 and clkdlybuf4s18_2 as
-# buffers on the rounding paths.
-set slow_buffers {
-  sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6
-  sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
-  sky130_fd_sc_hd__dly* sky130_fd_sc_hd__clkdly*
-}
 # The margins allow for routing: in run r16 a base net that the edit loaded came out of routing at 0.767 ns of slew,
 # over the 0.75 ns limit, where the placement estimate had kept it under 90% of the limit.
 set_dont_use $slow_buffers
@@ -620,27 +947,6 @@ legalize_new_cells $before
 check_placement
 global_connect
 
-# Hold every net that touches neither a new cell nor a base gate that may be resized, so that repair buffers no other
-# base net, and return the held nets
-proc hold_base_nets {new_set loaded_drivers} {
-  set held {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net isDoNotTouch]} continue
-    set free 0
-    foreach iterm [$net getITerms] {
-      if {[dict exists $new_set [$iterm getInst]] || [dict exists $loaded_drivers [$iterm getInst]]} {
-        set free 1
-        break
-      }
-    }
-    if {!$free} {
-      $net setDoNotTouch 1
-      lappend held $net
-    }
-  }
-  return $held
-}
-
 # Legalization moves what repair added or resized, which cost run r19 0.4 ns on the reciprocal bank before routing.
 # Time the legal placement and size once more, then legalize again.
 foreach inst [$block getInsts] {
@@ -663,34 +969,7 @@ estimate_parasitics -placement
 report_corners "eco: sized after legalization"
 report_banks "eco: sized after legalization"
 
-# Count the change, and list it for the frozen check of sign-off
-proc write_changes {} {
-  set block [ord::get_db_block]
-  set cells_added 0
-  set cells_moved 0
-  set changes [open $::stage_dir/eco_changes.txt w]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $::before $name]} {
-      incr cells_added
-      puts $changes "added [[$inst getMaster] getName] $name"
-    } elseif {[lindex [dict get $::before $name] 1] ne [$inst getLocation]} {
-      incr cells_moved
-      puts $changes "moved [[$inst getMaster] getName] $name"
-    } elseif {[lindex [dict get $::before $name] 0] ne [[$inst getMaster] getName]} {
-      incr cells_moved
-      puts $changes "resized [[$inst getMaster] getName] $name"
-    }
-  }
-  dict for {name place} $::before {
-    if {[$block findInst $name] eq "NULL"} {
-      puts $changes "removed [lindex $place 0] $name"
-    }
-  }
-  close $changes
-  puts "eco: $cells_added cells added, $cells_moved moved or resized, $::removed_cells removed"
-  expect [expr {$cells_added + $cells_moved <= $::change_limit}] "cells added and moved, [expr {$cells_added + $cells_moved}] of $::change_limit allowed"
-}
+# count and list the change
 write_changes
 
 # Stop here when only the placed edit is wanted
@@ -700,181 +979,23 @@ if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "placement"} {
   exit
 }
 
-# Take the wires off every net of a new, resized or moved cell, and off every net whose pins changed
-proc unroute_nets {nets} {
-  foreach net $nets {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
-      dict set touched [[$iterm getNet] getName] 1
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && (![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [net_pins $net])} {
-    dict set touched [$net getName] 1
-  }
-}
-set reroute {}
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    lappend reroute $net
-  }
-}
-unroute_nets $reroute
-puts "eco: [llength $reroute] nets to route again"
+# Take the wires off every net of a new, resized or moved cell, and off every net whose pins changed, and route them
+puts "eco: [unroute_changed $before $pins_before] nets to route again"
 global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
 global_connect
-
-# Route the changed nets. The router can stop with DRT-1231 on a pin without an access point on a net that the ECO
-# did not touch. The wires of that net then come off too, and the router runs again. Then repair the antennas of the
-# rerouted nets.
-proc route_changed {round} {
-  for {set attempt 1} {1} {incr attempt} {
-    set router_log $::stage_dir/router_${round}_$attempt.log
-    if {![catch {tee -file $router_log [list detailed_route -output_drc $::stage_dir/drc.rpt -verbose 1]} message]} break
-    set in [open $router_log]
-    set blocked [regexp -all -inline {Pin (\S+) does not have access point} [read $in]]
-    close $in
-    if {![llength $blocked] || $attempt == 3} {
-      error $message
-    }
-    foreach {- pin} $blocked {
-      unroute_nets [list [[sta::sta_to_db_pin [get_pins [string map {\\ {}} $pin]]] getNet]]
-      puts "eco: $pin has no access point, its net goes back to the router"
-    }
-  }
-  for {set pass 1} {$pass <= 3 && [check_antennas] > 0} {incr pass} {
-    repair_antennas $::diode_cell -iterations 5 -ratio_margin 30
-    global_connect
-    detailed_route -output_drc $::stage_dir/drc.rpt -verbose 1
-  }
-}
 route_changed first
 
-# Extract the routed edit and time it. Where routing cost more than the placement estimate showed, or left a pin over
-# the slew or capacitance limits, size and repair once more on the extracted parasitics and route the changed nets
-# again: in run r19 routing took 0.5 ns from the rounding paths and left three pins 0.03 ns over the slew limit.
+# Write the routed edit before extraction, which drops the router's patches, and the state that the repair session
+# reads: every base cell's master and place, and the base gates that may be resized.
+write_db $stage_dir/${design}_first.odb
+set state [open $stage_dir/eco_state.tcl w]
+puts $state [list set before $before]
+puts $state [list set resizable [lmap inst [dict keys $loaded_drivers] {$inst getName}]]
+close $state
+
+# extract and time the first route
 define_process_corner -ext_model_index 0 X
-proc extract_and_read {prefix} {
-  foreach {corner rules} [list slow $::rc_rules_max fast $::rc_rules_min] {
-    extract_parasitics -ext_model_file $rules
-    write_spef ${prefix}_$corner.spef
-  }
-  foreach corner {slow fast} {
-    read_spef -corner $corner ${prefix}_$corner.spef
-  }
-}
 extract_and_read $stage_dir/${design}_first
 report_corners "eco: first route"
-set routed_setup [expr {[sta::worst_slack_scene slow max] * 1e9}]
-set routed_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-if {$routed_setup < $eco_route_margin || $routed_misses > 0} {
-  set before_round {}
-  foreach inst [$block getInsts] {
-    dict set before_round [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-  set pins_round {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      dict set pins_round [$net getName] [net_pins $net]
-    }
-  }
-  foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} {
-      dict set new_set $inst 1
-    }
-  }
-  set held_nets [hold_base_nets $new_set $loaded_drivers]
-  # The global routes of the first round no longer match every net once antenna repair has added diodes, and repair
-  # then stops with RSZ-0074, so every net is routed globally again before repair.
-  global_route -congestion_report_file $stage_dir/congestion_first.rpt
-  global_route -start_incremental
-  size_for_setup $new_set $loaded_drivers
-  set_dont_use $slow_buffers
-  if {[catch {repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin} message]} {
-    puts "eco: slew repair on the routes stopped: $message"
-  }
-  unset_dont_use $slow_buffers
-  if {[catch {repair_timing -hold -hold_margin 0.0} message]} {
-    puts "eco: hold repair on the routes stopped: $message"
-  }
-  foreach net $held_nets {
-    $net setDoNotTouch 0
-  }
-  report_corners "eco: repaired on the routes"
-  legalize_new_cells $before_round
-  check_placement
-  global_connect
-  write_changes
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before_round $name] && [dict get $before_round $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
-        dict set touched [[$iterm getNet] getName] 1
-      }
-    }
-  }
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && (![dict exists $pins_round [$net getName]] || [dict get $pins_round [$net getName]] ne [net_pins $net])} {
-      dict set touched [$net getName] 1
-    }
-  }
-  set reroute {}
-  foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} {
-      lappend reroute $net
-    }
-  }
-  unroute_nets $reroute
-  puts "eco: [llength $reroute] nets to route again after repair on the routes"
-  global_route -end_incremental -congestion_report_file $stage_dir/congestion_second.rpt
-  global_connect
-  route_changed second
-}
-set antenna_nets [check_antennas -report_file $stage_dir/antenna.rpt]
-expect [expr {$antenna_nets == 0}] "$antenna_nets antenna nets"
-
-# Fill again, as the final stage does. The fill takes no padding, so the padding of the tie cells comes off first.
-set_placement_padding -masters $tie_cell -left 0 -right 0
-set decap_cells {
-  sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
-  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
-}
-set fill_cells {sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-filler_placement -prefix FILL_ [concat $decap_cells $fill_cells]
-global_connect
-check_placement
-
-# Write the database, DEF and netlist before extraction, which drops the router's patches.
-write_db $stage_dir/$design.odb
-write_def $stage_dir/$design.def
-write_verilog -remove_cells [concat $decap_cells $fill_cells $tap_cell] $stage_dir/$design.v
-write_sdc -no_timestamp $stage_dir/$design.sdc
-puts "eco: database, DEF, netlist and SDC written"
-
-# extract each corner
-set rc_rules_nom [file join [file dirname $rc_rules_max] rules.openrcx.sky130A.nom.calibre]
-foreach {corner rules} [list slow $rc_rules_max typical $rc_rules_nom fast $rc_rules_min] {
-  extract_parasitics -ext_model_file $rules
-  write_spef $stage_dir/${design}_$corner.spef
-}
-foreach corner {slow fast} {
-  read_spef -corner $corner $stage_dir/${design}_$corner.spef
-}
-report_corners "eco: routed"
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_checks -path_delay max -corner slow -fields {slew capacitance fanout} -digits 3 > $stage_dir/worst_setup.rpt
-report_checks -path_delay min -corner fast -fields {slew capacitance fanout} -digits 3 > $stage_dir/worst_hold.rpt
+report_banks "eco: first route"
 finish_stage eco

@@ -31,11 +31,15 @@ $(ECO_BUILD)/final/inputs.sha256: $(BUILD)/final/$(DESIGN).odb $(ECO_BUILD)/synt
 	@new=$@.$$$$; sha256sum $(eco_final_INPUTS) | sha256sum > $$new; \
 	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "eco: inputs changed"; fi
 
-# The base database's SPEF files are written beside it by the final stage.
+# The base database's SPEF files are written beside it by the final stage. The edit session edits, places, repairs and
+# routes the base database and writes the routed edit, and the repair session repairs that on its extracted parasitics
+# where the first route misses, routes what it changed, and fills and extracts it.
+eco_ENV = STAGE_DIR=$(@D) ECO_BASE_DIR=$(BUILD) ECO_BASE_NETLIST=$(BUILD)/synth/$(DESIGN).v ECO_NETLIST=$(ECO_BUILD)/synth/$(DESIGN).v
+
 $(ECO_BUILD)/final/$(DESIGN).odb: $(ECO_BUILD)/final/inputs.sha256
-	@echo "eco: openroad on $(BUILD)/final/$(DESIGN).odb, log in $(@D)/eco.log"
-	@STAGE_DIR=$(@D) ECO_BASE_DIR=$(BUILD) ECO_BASE_NETLIST=$(BUILD)/synth/$(DESIGN).v ECO_NETLIST=$(ECO_BUILD)/synth/$(DESIGN).v \
-	  $(OPENROAD) -no_init -exit flow/eco.tcl 2>&1 | tee $(@D)/eco.log | grep --line-buffered "^eco\|^check:\|^\[INFO DRT-0199\]\|^Error\|ERROR"
+	@echo "eco: openroad on $(BUILD)/final/$(DESIGN).odb, logs in $(@D)/eco.log and $(@D)/repair.log"
+	@$(eco_ENV) ECO_SESSION=edit $(OPENROAD) -no_init -exit flow/eco.tcl 2>&1 | tee $(@D)/eco.log | grep --line-buffered "^eco\|^check:\|^\[INFO DRT-0199\]\|^Error\|ERROR"
+	@$(eco_ENV) ECO_SESSION=repair $(OPENROAD) -no_init -exit flow/eco.tcl 2>&1 | tee $(@D)/repair.log | grep --line-buffered "^eco\|^check:\|^\[INFO DRT-0199\]\|^Error\|ERROR"
 
 $(ECO_BUILD)/final/$(DESIGN).gds: $(ECO_BUILD)/final/$(DESIGN).odb scripts/stream_gds.py
 	@echo "eco-gds: klayout, log in $(@D)/gds.log"
@@ -83,3 +87,10 @@ eco-image: $(ECO_BUILD)/final/$(DESIGN).odb
 	  IMAGE_AREA="$(ECO_IMAGE_AREA)" $(OPENROAD) -no_init -exit scripts/layout_image.tcl > $(ECO_BUILD)/images/layout.log 2>&1
 	python3 scripts/mark_cells.py $(ECO_BUILD)/images/area.png $(ECO_IMAGE_AREA) $(ECO_BUILD)/final/eco_changes.txt \
 	  $(ECO_BUILD)/final/$(DESIGN).def $(ECO_BUILD)/images/eco.png
+
+# The router retry of the ECO stage on a small routed block, in a few seconds
+.PHONY: eco-route-retry
+eco-route-retry:
+	@mkdir -p $(ECO_BUILD)/route_retry
+	@STAGE_DIR=$(ECO_BUILD)/route_retry $(OPENROAD) -no_init -exit tests/cases/eco_route_retry.tcl 2>&1 | \
+	  tee $(ECO_BUILD)/route_retry/route_retry.log | grep --line-buffered "^route_retry\|^eco\|^Error\|ERROR"
