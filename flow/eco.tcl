@@ -26,6 +26,8 @@ set eco_setup_margin 0.3
 set eco_slew_margin 20
 # A routed edit with less setup slack than this at the slow corner is repaired once more on its extracted parasitics.
 set eco_route_margin 0.05
+# Legalization that costs more setup slack than this is followed by another round of sizing.
+set eco_legalize_margin 0.1
 # Form of the incrementers (scripts/eco_cones.py --incrementer): AND, NAND and XNOR. NAND, NOR and XOR has one gate
 # stage fewer, but its NOR gates of three and four inputs are slow at the slow corner, and it placed 0.27 ns worse and
 # needed 44 more repair cells (run r19).
@@ -938,6 +940,7 @@ foreach net $held_nets {
   $net setDoNotTouch 0
 }
 report_corners "eco: repaired"
+set repaired_setup [expr {[sta::worst_slack_scene slow max] * 1e9}]
 report_carries "eco: repaired"
 report_banks "eco: repaired"
 report_checks -path_delay max -corner slow -digits 3 -fields {slew capacitance fanout} > $stage_dir/repaired_setup.rpt
@@ -948,7 +951,8 @@ check_placement
 global_connect
 
 # Legalization moves what repair added or resized, which cost run r19 0.4 ns on the reciprocal bank before routing.
-# Time the legal placement and size once more, then legalize again.
+# Where it costs more than eco_legalize_margin, time the legal placement, size once more and legalize again. With the
+# room that the base keeps it cost 0.05 ns, and sizing again then moved cells once more and lost 0.12 ns (run r21).
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]]} {
     dict set new_set $inst 1
@@ -957,17 +961,22 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 report_corners "eco: legalized"
 report_banks "eco: legalized"
-set held_nets [hold_base_nets $new_set $loaded_drivers]
-size_for_setup $new_set $loaded_drivers
-foreach net $held_nets {
-  $net setDoNotTouch 0
+set legalize_cost [expr {$repaired_setup - [sta::worst_slack_scene slow max] * 1e9}]
+if {$legalize_cost > $eco_legalize_margin} {
+  set held_nets [hold_base_nets $new_set $loaded_drivers]
+  size_for_setup $new_set $loaded_drivers
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+  legalize_new_cells $before
+  check_placement
+  global_connect
+  estimate_parasitics -placement
+  report_corners "eco: sized after legalization"
+  report_banks "eco: sized after legalization"
+} else {
+  puts [format "eco: legalization cost %.3f ns, so the placement is not sized again" $legalize_cost]
 }
-legalize_new_cells $before
-check_placement
-global_connect
-estimate_parasitics -placement
-report_corners "eco: sized after legalization"
-report_banks "eco: sized after legalization"
 
 # count and list the change
 write_changes
