@@ -126,9 +126,12 @@ Bench runs are the testbench runs of the Baboon-GMAP verification document, name
        finding is closed by run r17 for release 1.1. Release 1.2 removes the unread prefix terms that
        run r17's incrementer was built from and gives the base a 2.1 ns reserve, of which it holds
        1.70 ns; the AND, NAND and XNOR incrementer rebuilt on it misses by 0.292 ns at best (run r19,
-       three attempts), so the finding is open again for release 1.2, and release 1.1 ships.
-     - runs r12 to r14 (not closed), r16 (setup met, slew missed), r17 (closed for release 1.1), r19
-       (open for release 1.2); bench run rounding
+       three attempts). Release 1.2's second round keeps room for the edit at the centre of each bank,
+       which brings the cost of legalizing it from 0.37 to 0.46 ns down to 0.05 ns, but the room takes
+       0.28 ns of the reserve (1.42 ns held), and the best of three attempts misses by 0.144 ns (run r21),
+       so the finding stays open for release 1.2, and release 1.1 ships.
+     - runs r12 to r14 (not closed), r16 (setup met, slew missed), r17 (closed for release 1.1), r19 and
+       r21 (open for release 1.2); bench run rounding
    * - DR-16
      - The ECO plan gave the CORDIC angle bits 0.728 ns of base slack, where an AND and an XOR of size 1
        on bit 7 take 0.84 to 0.98 ns.

@@ -15,36 +15,42 @@ figure below is release 1.1's unless the section Release 1.2 says otherwise.
 Release 1.2
 -----------
 
-Release 1.2 (commit 0f71059) rebuilds the base revision without the 10,078 synthesized cells that served
-no function (the Baboon-GMAP specification, section Size). Its base revision is signed off (run r19,
-and the clean release run r20, whose base database is its database of record). Its ECO revision, rebuilt
-on that base, missed setup and slew in three attempts (best -0.292 ns at ss_100C_1v60 in sign-off, run r19), so
-release 1.2 does not ship and release 1.1's views stay the ones to place. If you take release 1.2's base
-revision alone, this is what changes for integration:
+Release 1.2 rebuilds the base revision without the 10,078 synthesized cells that served no function
+(the Baboon-GMAP specification, section Size) and keeps room for the rounding ECO in it (section ECO
+plan). Its base revision is signed off; the clean release run r22 builds commit 4eda3ca, and its base
+database is the database of record. Its ECO revision missed setup in three attempts of release 1.2's
+second round (best -0.144 ns at ss_100C_1v60, run r21), so release 1.2 does not ship and release 1.1's
+views stay the ones to place. If you take release 1.2's base revision alone, this is what changes for
+integration:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Release 1.1 base (run r08)
-     - Release 1.2 base (runs r19, r20)
+     - Release 1.2 base (runs r21, r22)
    * - Outline, pins, pin order, strap ends
      - as in this guide
-     - equal: the LEF's size and every pin shape, and gmap_pins.csv, equal release 1.1's
-       ``python3 scripts/compare_lef_pins.py`` of release 1.1's base and ECO LEF against release 1.2's base and ECO LEF: 124 pins, 329 shapes, no difference; ``diff`` of the gmap_pins.csv files: none
+     - equal: ``python3 scripts/compare_lef_pins.py`` of release 1.1's base LEF against release 1.2's
+       base and ECO LEF gives 124 pins, 329 shapes, no difference; ``diff`` of the gmap_pins.csv files
+       gives none
    * - Netlist, Liberty models, SPEF
      - 63,748 synthesized cells, 80,869 after routing
-     - new views: 53,670 synthesized cells, 67,365 after routing; the ports, port budgets and modes are
+     - new views: 53,670 synthesized cells, 67,570 after routing; the ports, port budgets and modes are
        the same
+   * - ECO room
+     - none
+     - two blocks of whole rows in the street, at (1,335.8, 821.4) and (1,501.0, 818.7) µm, held by 313
+       decap and fill cells; the ECO revision places its cells there
    * - Insertion delay at ss and ff (mean over registers)
      - 4.12 and 1.52 ns
-     - 3.94 and 1.44 ns
+     - 3.93 and 1.44 ns
    * - Skew over registers at ss and ff
      - 0.71 and 0.26 ns
-     - 0.64 and 0.24 ns
+     - 0.64 and 0.23 ns
    * - Block power in the workload run, estimate
      - 149.9 mW
-     - 146.5 mW
+     - 146.8 mW
    * - Static IR drop of the block, VDD and VSS, estimate
      - 0.67% and 0.70%
      - 0.66% and 0.69%

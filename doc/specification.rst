@@ -866,30 +866,36 @@ ECO plan
 
 The layout change edits the signed-off database and adds exactly one register. The registers whose
 next state changes are listed below, with the setup slack that each path had in the base database at
-ss_100C_1v60 (OpenSTA with the flow's extraction and the func SDC, on the base database of release 1.2,
-run r19, and for comparison on that of releases 1.0 and 1.1, run r08).
+ss_100C_1v60 (OpenSTA with the flow's extraction and the func SDC, on the base database with the ECO
+room, run r21, on that of release 1.2's first round, run r19, and on that of releases 1.0 and 1.1, run
+r08).
 
 .. list-table:: Registers of the ECO revision
    :header-rows: 1
 
    * - Register
      - Change
-     - Base slack at ss, run r19
+     - Base slack at ss, run r21
+     - Run r19
      - Run r08
    * - settings.round_reg
      - new, CONTROL bit 2, reset to 0
      - (new)
      - (new)
+     - (new)
    * - boundary.reciprocal_blend.value[15:0]
      - adds the rounding bit at bit 0
+     - +1.423 to +2.227 ns
      - +1.696 to +2.304 ns
      - +1.565 to +2.039 ns
    * - boundary.limit_blend.value[15:4]
      - adds the rounding bit at bit 4 while bit 15 is 0
+     - +1.573 to +1.890 ns
      - +1.824 to +2.144 ns
      - +1.469 to +1.771 ns
    * - cordic.gen_stage[1].gen_iterate.z_q[7:6]
      - adds round at angle bit 6
+     - +5.04 and +5.45 ns
      - +5.00 and +5.41 ns
      - +4.47 and +5.69 ns
 
@@ -915,32 +921,58 @@ base's own path from that carry to a register took 0.49 ns, and the change behin
 2.31 ns. The change thus needs 2.31 - 0.49 = 1.82 ns more than the base path, which agrees with the
 1.469 ns that the base kept there and the 0.353 ns that run r14 missed by. Routing cost the placement
 estimates 0.15 to 0.27 ns in runs r14 and r16, so the reserve is 1.82 + 0.3 = 2.1 ns. The hue to
-boundary address path keeps no reserve, because the change adds no gate on it. Placement and sizing did not hold all of
-it: the placed base kept 1.83 ns (flow slack -0.273 ns against the bound), the clock-tree stage 1.67 ns,
-and the routed base keeps 1.70 ns on the reciprocal bank and 1.82 ns on the limit bank at sign-off's
-corner (table above, run r19), 0.13 and 0.36 ns more than run r08. The reserve that the base holds is
-therefore 1.70 ns, and no RTL was changed for more.
+boundary address path keeps no reserve, because the change adds no gate on it. Placement and sizing did
+not hold all of it. Run r19's base kept 1.70 ns (reciprocal bank; 1.82 ns on the limit bank). Its
+limiting path starts at ``boundary.hue_select_column``, whose seven bits each drive 48 multiplexer
+selects through three buffer levels, 0.84 ns of the path. Copying that register into each interpolator
+(run r21, trial A) brought the selects 0.6 ns sooner at placement, but the copies were clocked 0.7 ns
+after the value registers once the clock tree stood, and the routed base held 0.5 ns less, so the RTL
+stays as it is. The base with the ECO room below holds 1.42 ns (reciprocal bank; 1.57 ns on the limit
+bank), since the room takes sites from the middle of each bank.
 
-On that base the edit misses: its best attempt routes at -0.292 ns and leaves three pins of one base net
-at 0.790 ns of slew (run r19, three attempts). The cells that sizing adds or enlarges find free sites only
-away from the crowded street round the boundary banks, since every other base cell stays where it is,
-and legalizing them costs 0.37 to 0.46 ns before routing. Release 1.2's ECO revision is therefore not
-signed off, and release 1.1 ships; the record of run r19 gives what the next attempt should change.
+ECO room. The base also keeps free sites where the edit lands. Attempt 4 of run r19, the largest edit
+on that base, added 179 cells of 1,584 sites and enlarged 62 base gates by 431 sites, 2,015 sites in
+all. There legalization moved these cells up to about 100 µm from where sizing had timed them, because
+the street round the banks was full, and that cost 0.37 to 0.46 ns. With 40% in hand the base keeps
+2,800 sites, shared between the banks by their reconnected bits: 1,210 at the centre of the limit bank
+(12 bits) and 1,610 at the centre of the reciprocal bank (16 bits), each a block of whole rows about as
+tall as it is wide. The centre is the mean of the bank's register inputs and of the gates that drive
+them after timing-driven global placement, since the edit's cells gather between those pins. Before it
+first legalizes, the placement stage fills each block with fixed decap and fill cells named as fill, so
+the legalizer moves the cells that global placement put there to the nearest free sites round it and no
+later stage places a cell in it. The final stage fills the rest of the rows, and the ECO stage removes
+all fill before it places the edit. Padding the cells round the nets spread the room in small gaps over
+the whole bank, which the edit's clustered cells could not use, and a soft blockage moved the banks
+away from it (run r21, trials A to C).
+
+scripts/eco_room.tcl (run by ``make checks``) holds the final base database to this. It counts free
+sites, fill counted as free, that lie in free runs of at least 8 sites (the median width of the added
+cells) and within 10 µm of the box round each reconnected net's pins, prints the count for each of the
+28 nets, and wants 2,800 round the nets together. Run r19's base has 1,275 and the base of run r21
+3,084. The reciprocal bank's bit 0, whose register stands about 100 µm from its driver, has 3 such sites
+round its net. The CORDIC's two pins get no room, since their paths keep more than 4 ns.
 
 The new register stands on an ungated leaf of clk beside the existing register nearest to the centroid
-of its loads, between the boundary banks and the CORDIC, and joins scan chain 5 after the chain flop
-nearest to it, so that chain 5 holds 666 flops and the chains stay at 665 or 666. Its input comes from
-the packet decoder's CONTROL write and has the whole cycle. New cells are placed at the mean of the pins
-that they connect, sized for setup 0.3 ns above zero with every base cell held except the gates that
+of its loads, between the boundary banks and the CORDIC, and joins the shortest scan chain after the
+chain flop nearest to it, so that the chains stay at 665 or 666 flops. Its input comes from the packet
+decoder's CONTROL write and has the whole cycle. New cells are placed at the mean of the pins that they
+connect, legalized, sized for setup 0.3 ns above zero with every base cell held except the gates that
 drive new cells and five levels in front of them, and repaired for slew and capacitance 20% below the
-limits, since routing costs the placement estimates about 0.15 to 0.27 ns and some slew (runs r14, r16).
-Hold is repaired only on changed paths, with no margin beyond the SDC's hold uncertainty, so that no
-base path gets a delay cell. From release 1.2 the stage also times the routed edit on its own extraction
-and, below 0.05 ns of setup or with a slew or capacitance miss, routes every net globally again, sizes
-and repairs once more on the routes and routes the changed nets again; in run r19 that round stopped
-with RSZ-0074 and won 0.08 ns. Commit 0cd2fe4, after release 1.2's run, also sizes once more after
-legalization. The frozen except list of the sign-off configuration is written from the stage's change
-list by scripts/eco_frozen.py.
+limits. Hold is repaired only on changed paths, with no margin beyond the SDC's hold uncertainty, so
+that no base path gets a delay cell. The stage then legalizes what repair added or resized, sizes once
+more and legalizes again where that legalization cost more than 0.1 ns, and routes the changed nets. The stage runs in two OpenROAD sessions. Where the
+first route misses 0.05 ns of setup or a slew or capacitance limit, the second session sizes and
+repairs again on the extracted routes, legalizes, and routes what it changed. That session keeps the
+extracted parasitics and estimates a changed net from its placement, because repair_timing would make
+the global routes the parasitics source on a routed database, and those copies of the stored guides
+stopped the resizer with RSZ-0074 in run r19. The frozen except list of the sign-off configuration is
+written from the stage's change list by scripts/eco_frozen.py.
+
+On the base with the room legalization cost the edit 0.05 ns, against 0.37 to 0.46 ns in run r19, but
+the base holds 0.28 ns less. Once legalization costs that little, sizing again after it only moves cells
+once more (0.12 ns lost in run r21, attempt 2), so the stage does it only where legalization costs more
+than 0.1 ns. The best attempt then routes at -0.144 ns (run r21, attempt 3), and release 1.2's ECO
+revision is not signed off, so release 1.1 ships.
 
 Soft-knee compressor
 ~~~~~~~~~~~~~~~~~~~~
@@ -1343,7 +1375,7 @@ scripts/size_table.py --before`` with run r08's netlist). The tie cells fell fro
 them, since most constants fed only the removed terms. No RTL changed.
 
 The two tables below were generated by scripts/size_table.py (``python3 scripts/size_table.py --rst
---build BUILD``) from the synthesized netlist, the final netlist and the final DEF of run r19.
+--build BUILD``) from the synthesized netlist, the final netlist and the final DEF of run r21.
 Registers, clock gates and macros carry the instance name of their unit in the top module. Every other
 cell is counted in the unit whose registers, macros or ports it feeds, or as shared when it feeds
 more than one. The top level holds the delay line of the valid bit and flags and the drivers of
@@ -1452,7 +1484,8 @@ and half of the repair buffers. The clock-tree stage, which also stitches the sc
 clock cells, the scan input buffers and most of the hold cells. Routing adds the antenna diodes, most of
 the remaining repair buffers and clones, and, in its repair round, a buffer beside any SRAM output that
 its route left over the capacitance limit (one in run r19). Taps and end caps come with the floorplan,
-and fill with the final stage.
+the fill of the ECO room with placement (313 cells in run r21), and the rest of the fill with the final
+stage.
 
 .. list-table:: Cells after routing per origin
    :header-rows: 1
@@ -1462,19 +1495,17 @@ and fill with the final stage.
    * - cells of the synthesized netlist
      - 51,002
    * - timing-driven global placement buffers (``place*``)
-     - 10,052
+     - 10,049
    * - slew, capacitance and wire repair buffers (``wire*``, ``load_slew*``, ``max_cap*``)
-     - 927
+     - 926
    * - setup repair clones and load splits (``clone*``, ``split*``)
-     - 27
+     - 34
    * - port buffers (``input*``, ``output*``)
      - 73
    * - SRAM input drivers (``*.macro.PIN_driver*``)
      - 154
    * - tie cells, one per tied pin (``conb_1``)
      - 92
-   * - SRAM output buffers of the routing repair (``*.macro.dout*_buffer*``)
-     - 1
    * - scan input buffers (``scan_in_*_buffer*``)
      - 8
    * - macro clock pin buffers (``*_clk0_buffer*``, ``*_clk1_buffer*``)
@@ -1482,23 +1513,23 @@ and fill with the final stage.
    * - clock tree buffers (``clkbuf_*``)
      - 1,095
    * - split clock gates (``*.gate_part*``)
-     - 208
+     - 206
    * - clock tree dummy loads (``clkload*``)
-     - 412
+     - 413
    * - clock pads of early leaves (``clock_pad_*``)
-     - 419
+     - 420
    * - hold delay cells (``hold*``)
-     - 124
+     - 131
    * - antenna diodes (``ANTENNA_*``)
-     - 2,751
+     - 2,947
    * - total
-     - 67,365
+     - 67,570
    * - well taps (``TAP_*``)
      - 42,515
    * - end caps (``PHY_EDGE_*``)
      - 4,394
    * - decap and fill (``FILL_*``)
-     - 241,074
+     - 240,643
 
 
 Floorplan

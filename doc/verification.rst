@@ -270,10 +270,10 @@ Equivalence of the ECO revision
 
 The ECO revision is judged against its own sources, the copy of the frozen tree that ``make eco-src``
 patches with eco/round.patch. Three proofs stand behind it, and their files stay in the build folder.
-Release 1.1 built the edit on the base of run r08 (run r17); release 1.2 builds it again on the base
-without the unread cells (run r19, the third attempt, which the release run r20 repeats). The ECO
-revision of release 1.2 misses setup and slew, so its proofs show the function, not a signed-off
-revision.
+Release 1.1 built the edit on the base of run r08 (run r17); release 1.2 built it on the base
+without the unread cells (run r19) and again on the base with the ECO room (run r21, attempt 3, which
+the release run r22 repeats). The ECO revision of release 1.2 misses setup, so its proofs show the
+function, not a signed-off revision.
 
 .. list-table::
    :header-rows: 1
@@ -281,7 +281,7 @@ revision.
    * - Proof
      - What it compares
      - Release 1.1, run r17
-     - Release 1.2, run r19
+     - Release 1.2, run r21
      - Files
    * - ECO stage, before editing
      - base and patched netlists register by register, then each new function against the patched netlist
@@ -289,9 +289,10 @@ revision.
      - 6,064 endpoints proved unchanged, 30 changed, all 31 new functions (30 endpoints and the new
        register's input) proved equal, among them the values of the adder's propagate, generate and
        carry terms that the incrementers read
-     - 6,064 endpoints proved unchanged, 30 changed (11 of them alike in simulation), 1,437 of the 1,473
-       cone nets that simulate alike proved equal to database nets, and all 31 new functions proved
-       equal, the copied rounding carries (11 gates mapped again into 9) among them
+     - the same on the base with the room (the netlist is that of run r19): 6,064 endpoints proved
+       unchanged, 30 changed (11 of them alike in simulation), 1,437 of the 1,473 cone nets that simulate
+       alike proved equal to database nets, and all 31 new functions proved equal, the copied rounding
+       carries (11 gates mapped again into 9) among them
      - build/eco/final/eco_endpoints.blif, eco_cones.blif, eco_carry.blif, eco_result.blif and their swept
        copies
    * - sign-off equiv
@@ -313,8 +314,8 @@ Own checks
 ----------
 
 Sign-off does not trace scan chains, does not simulate in four states, counts only one level of
-registers in its clock figures and does not judge the outline. Four short scripts cover these, and a
-fifth reports how far the SRAM read data travels. Each check prints its progress, ends with ``CHECK
+registers in its clock figures, does not judge the outline and does not count free sites. Five short
+scripts cover these, and a sixth reports how far the SRAM read data travels. Each check prints its progress, ends with ``CHECK
 PASS`` or ``CHECK FAIL`` and exits with 1 on a failure. A missing tool, file or report section, a line
 that cannot be read, a crash or a time-out fails the script. Work files are written to build/checks/.
 
@@ -339,6 +340,10 @@ that cannot be read, a crash or a time-out fails the script. Work files are writ
    * - scripts/capture_report.tcl
      - distance from each SRAM read-data pin to the cells it drives (a report, with no verdict)
      - ``STAGE_DIR=build/checks CAPTURE_DB=DATABASE openroad -no_init -exit scripts/capture_report.tcl``
+   * - scripts/eco_room.tcl
+     - free sites for the rounding ECO round the 28 nets that it reconnects, on the final base database
+       (ends with ``eco_room: PASS`` or ``eco_room: FAIL``)
+     - ``ROOM_DB=DATABASE openroad -no_init -exit scripts/eco_room.tcl``
 
 Four more scripts serve the hand-off and the run records, and fail in the same way on a missing file or
 an unread line: scripts/size_table.py counts cells per unit and per origin and, with ``--before``, holds
@@ -451,6 +456,16 @@ Each script was run once on an input with a known fault and failed as shown.
      - ``FLOORPLAN_SETTINGS=tests/cases/floorplan_bad_outline.tcl``, the same outline change, on the
        placed database of release 1.2
      - ``outline: MISS``, ``check_floorplan: FAIL (outline)``
+   * - eco_room.tcl
+     - run r19's final base database, which keeps no room
+     - 1,275 free sites round the 28 nets against 2,800, ``eco_room: FAIL (1275 of 2800 sites)``
+   * - eco_room.tcl
+     - a missing database
+     - ``eco_room: FAIL (no database ...)``
+   * - tests/cases/eco_route_retry.tcl (``make eco-route-retry``)
+     - the router retry of the ECO stage as committed before release 1.2's second round
+     - four of the five cases fail: a bare ``DRT-1231`` raised for an unparsed line, a SWIG type error on
+       an escaped pin name, and three router runs on a pin that has no access point
    * - eco_frozen.py
      - a change list whose line reads ``moved x``
      - the line reported as unparsed, ``eco_frozen: FAIL``, the configuration left as it was
