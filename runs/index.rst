@@ -206,3 +206,21 @@ A dash marks a figure that the stage does not give.
      - 0
      - 0
      - 2,518,037 / 2,520,227
+   * - r21 trials A to D of room for the ECO in the base, judged at placement
+     - working trees of ccf1395, 484f08f
+     - placement; trials A and D routed, trial D signed off (SIGNOFF PASS, ``--record``)
+     - -0.304, -0.777, -0.371, -0.813 (flow slack on the reserve); +0.216 signed off (D)
+     - -2.56, -11.0, -4.70, -6.68; 0 (D)
+     - +0.062 (D)
+     - 0
+     - 0
+     - 2,520,089 (D)
+   * - r21 ECO attempts 1 to 3 on the bases with room
+     - working tree of ccf1395, 0d5771c, a1cbae1
+     - attempt 1 legalized only; attempts 2 and 3 routed
+     - -0.808 legalized (1); -0.291 (2); -0.144 (3)
+     - -0.898 (3)
+     - +0.061
+     - 0
+     - 0
+     - 157 cells added, 64 moved or resized, 1 removed (3)
