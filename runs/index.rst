@@ -224,3 +224,12 @@ A dash marks a figure that the stage does not give.
      - 0
      - 0
      - 157 cells added, 64 moved or resized, 1 removed (3)
+   * - r22 make signoff of both revisions from a clean checkout, release 1.2 with the ECO room
+     - 4eda3ca
+     - base SIGNOFF PASS, release PASS; ECO SIGNOFF FAIL (slack open, record), release FAIL
+     - +0.216 / -0.144
+     - 0 / -0.890
+     - +0.062 / +0.061
+     - 0
+     - 0
+     - 2,520,089 / 2,522,263

@@ -16,17 +16,17 @@ gmap,timed_endpoints,22960
 gmap,wire_length_um,2.44162e+06
 gmap_eco,bench_latency_cycles,43
 gmap_eco,bench_pixels_per_cycle,1
-gmap_eco,cell_area_um2,613101
-gmap_eco,cells_added_or_moved,204
+gmap_eco,cell_area_um2,615137
+gmap_eco,cells_added_or_moved,215
 gmap_eco,core_area_um2,5.23051e+06
 gmap_eco,die_area_um2,5.33316e+06
-gmap_eco,excepted_endpoints,2422
+gmap_eco,excepted_endpoints,2398
 gmap_eco,exceptions,6
-gmap_eco,hold_slack_ns,0.080196
+gmap_eco,hold_slack_ns,0.060606
 gmap_eco,max_delays_ns,51.111
 gmap_eco,period_ns,11.111
-gmap_eco,power_mw,146.623
-gmap_eco,setup_slack_ns,-0.292453
+gmap_eco,power_mw,146.922
+gmap_eco,setup_slack_ns,-0.144174
 gmap_eco,synth_cells,54035
-gmap_eco,timed_endpoints,22980
-gmap_eco,wire_length_um,2.43396e+06
+gmap_eco,timed_endpoints,22964
+gmap_eco,wire_length_um,2.45075e+06
