@@ -194,6 +194,84 @@ foreach corner {slow fast} {
   summarize $corner "registers and macros" $sinks
 }
 
+# Trace the worst setup paths into each boundary interpolator bank back to where launch and capture clocks part
+set bank_patterns [expr {[info exists ::env(CLOCK_BANKS)] ? $::env(CLOCK_BANKS) :
+  {boundary.reciprocal_blend.value*_reg boundary.limit_blend.value*_reg}}]
+set bank_path_count 20
+set slow_arrivals [dict get $arrival slow]
+set table [open $report_dir/bank_paths.txt w]
+puts $table "bank launch capture slack_ns launch_ns capture_ns common_pin shared_ns derate_ns"
+puts "clock_report: bank                                     paths  launch ns  capture ns  shared ns  derate mean ns  derate worst ns"
+foreach pattern $bank_patterns {
+  set registers [get_cells -quiet $pattern]
+  set data_pins [get_pins -quiet $pattern/D]
+  if {![llength $registers] || [llength $data_pins] != [llength $registers]} {
+    fail "$pattern matches [llength $registers] cells and [llength $data_pins] D pins"
+  }
+
+  # Copy out the path ends first, because any later timing command frees them
+  set ends [find_timing_paths -path_delay max -scenes slow -to $data_pins -group_path_count $bank_path_count \
+    -endpoint_path_count $bank_path_count -unique_paths_to_endpoint -sort_by_slack]
+  set paths [lmap end [lrange $ends 0 [expr {$bank_path_count - 1}]] {
+    list [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]] [get_property $end slack]
+  }]
+  if {[llength $paths] < $bank_path_count} {
+    fail "only [llength $paths] setup paths reach $pattern/D"
+  }
+
+  set totals {launch 0.0 capture 0.0 shared 0.0 cost 0.0}
+  set worst_cost 0.0
+  foreach path $paths {
+    lassign $path start end slack
+    regsub {/[^/]+$} $start /CLK launch_pin
+    regsub {/D$} $end /CLK capture_pin
+    foreach pin [list $launch_pin $capture_pin] {
+      if {![dict exists $slow_arrivals $pin]} {
+        fail "the path from $start to $end has no register clock pin $pin"
+      }
+    }
+
+    # Walk both clock paths down from the root and keep the last cell they share
+    set launch_cells [lreverse [lindex [clock_path [sta::sta_to_db_pin [get_pins $launch_pin]]] 1]]
+    set capture_cells [lreverse [lindex [clock_path [sta::sta_to_db_pin [get_pins $capture_pin]]] 1]]
+    set common ""
+    foreach launch_cell $launch_cells capture_cell $capture_cells {
+      if {$launch_cell ne $capture_cell} break
+      set common $launch_cell
+    }
+    if {$common eq ""} {
+      fail "$launch_pin and $capture_pin share no cell on their clock paths"
+    }
+    set output ""
+    foreach iterm [$common getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output "[$common getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    set text [capture [list report_arrival -scene slow -digits 4 [get_pins $output]]]
+    if {![regexp {\(clk \^\) r\s+(-?[\d.]+):(-?[\d.]+)} $text -> - shared]} {
+      fail "cannot read the rising arrival at $output: [string trim $text]"
+    }
+
+    # The 5% early and late derates cost 0.05 * (L - S) + 0.05 * (C - S), with L and C the launch and capture
+    # insertion delays, because pessimism removal credits the shared path S only.
+    set launch_delay [dict get $slow_arrivals $launch_pin]
+    set capture_delay [dict get $slow_arrivals $capture_pin]
+    set cost [expr {0.05 * ($launch_delay - $shared) + 0.05 * ($capture_delay - $shared)}]
+    puts $table [format "%s %s %s %.4f %.4f %.4f %s %.4f %.4f" $pattern $launch_pin $capture_pin $slack $launch_delay \
+      $capture_delay $output $shared $cost]
+    foreach {key value} [list launch $launch_delay capture $capture_delay shared $shared cost $cost] {
+      dict set totals $key [expr {[dict get $totals $key] + $value}]
+    }
+    set worst_cost [expr {max($worst_cost, $cost)}]
+  }
+  set count [llength $paths]
+  puts [format "clock_report: %-40s %5d  %9.3f  %10.3f  %9.3f  %14.3f  %15.3f" $pattern $count \
+    [expr {[dict get $totals launch] / $count}] [expr {[dict get $totals capture] / $count}] \
+    [expr {[dict get $totals shared] / $count}] [expr {[dict get $totals cost] / $count}] $worst_cost]
+}
+close $table
+
 # Judge the macro clock pins: no gate on the way, and clk1 fed from the far-edge strip
 set misses {}
 set core [$block getCoreArea]
@@ -265,4 +343,5 @@ if {[llength $misses]} {
   fail "[llength $misses] macro clock pins miss"
 }
 puts "clock_report: arrivals of every sink in $report_dir/arrivals.txt"
+puts "clock_report: boundary bank paths in $report_dir/bank_paths.txt"
 puts "CHECK PASS"
