@@ -17,6 +17,11 @@ set base_dir $::env(ECO_BASE_DIR)
 set base_netlist $::env(ECO_BASE_NETLIST)
 set eco_netlist $::env(ECO_NETLIST)
 set diode_cell sky130_fd_sc_hd__diode_2
+set decap_cells {
+  sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
+}
+set fill_cells {sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 set antenna_gate_area 0.06
 set change_limit 300
 # Setup repair of the edit aims this far above zero at placement, because routing cost run r14 0.15 ns more than the
@@ -198,12 +203,12 @@ proc hold_base_nets {new_set loaded_drivers} {
 }
 
 # Count the change against the base, and list it for the frozen check of sign-off
-proc write_changes {} {
+proc write_changes {path} {
   set block [ord::get_db_block]
   set cells_added 0
   set cells_moved 0
   set cells_removed 0
-  set changes [open $::stage_dir/eco_changes.txt w]
+  set changes [open $path w]
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $::before $name]} {
@@ -325,15 +330,66 @@ proc route_changed {round} {
   }
 }
 
-# Extract both corners into SPEF files and time with them
+# Extract every corner into SPEF files and time with the slow and fast ones
 proc extract_and_read {prefix} {
-  foreach {corner rules} [list slow $::rc_rules_max fast $::rc_rules_min] {
+  set rc_rules_nom [file join [file dirname $::rc_rules_max] rules.openrcx.sky130A.nom.calibre]
+  foreach {corner rules} [list slow $::rc_rules_max typical $rc_rules_nom fast $::rc_rules_min] {
     extract_parasitics -ext_model_file $rules
     write_spef ${prefix}_$corner.spef
   }
   foreach corner {slow fast} {
     read_spef -corner $corner ${prefix}_$corner.spef
   }
+}
+
+# Return the worst setup slack of the slow corner in ns, and stop where the timer gives none
+proc worst_setup {result} {
+  set slack [sta::worst_slack_scene slow max]
+  if {!($slack > -1.0 && $slack < 1.0)} {
+    error "eco: no worst setup slack to read for $result at the slow corner (the timer gives $slack)"
+  }
+  return [expr {$slack * 1e9}]
+}
+
+# Remove fill and decap, and return their number
+proc remove_fill {} {
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match FILL_* [$inst getName]]} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  return $removed
+}
+
+# List the change, check the antennas, fill as the final stage does and write the routed edit into a folder.
+# The fill takes no padding, so the padding of the tie cells comes off first. The files are written before
+# extraction, which drops the router's patches.
+proc write_result {folder} {
+  file mkdir $folder
+  write_changes $folder/eco_changes.txt
+  set antenna_nets [check_antennas -report_file $::stage_dir/antenna.rpt]
+  expect [expr {$antenna_nets == 0}] "$antenna_nets antenna nets"
+  set_placement_padding -masters $::tie_cell -left 0 -right 0
+  filler_placement -prefix FILL_ [concat $::decap_cells $::fill_cells]
+  global_connect
+  check_placement
+  write_db $folder/$::design.odb
+  write_def $folder/$::design.def
+  write_verilog -remove_cells [concat $::decap_cells $::fill_cells $::tap_cell] $folder/$::design.v
+  write_sdc -no_timestamp $folder/$::design.sdc
+  puts "eco: database, DEF, netlist and SDC written to $folder"
+}
+
+# Report a result's timing and write its worst paths into its folder
+proc report_result {stage folder} {
+  file mkdir $folder
+  report_corners $stage
+  report_banks $stage
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_checks -path_delay max -corner slow -fields {slew capacitance fanout} -digits 3 > $folder/worst_setup.rpt
+  report_checks -path_delay min -corner fast -fields {slew capacitance fanout} -digits 3 > $folder/worst_hold.rpt
 }
 
 # read the base database, or the routed edit, with its extracted parasitics
@@ -389,12 +445,27 @@ if {$session eq "repair"} {
 
   # Repair once more where the first route misses the route margin or leaves a pin over the slew or capacitance
   # limits: in run r19 routing took 0.5 ns from the rounding paths and left three pins 0.03 ns over the slew limit.
-  set routed_setup [expr {[sta::worst_slack_scene slow max] * 1e9}]
+  set routed_setup [worst_setup "the first route"]
   set routed_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   puts [format "eco: first route, worst setup slack %.3f ns against a margin of %.2f ns, %d slew and capacitance misses" \
     $routed_setup $eco_route_margin $routed_misses]
   set touched {}
+  set repaired 0
   if {$routed_setup < $eco_route_margin || $routed_misses > 0} {
+    set repaired 1
+
+    # Write the first route as a result of its own, because the repair round can come out worse once it is routed and
+    # extracted (attempt 3 of run r21: -0.129 ns before the round, -0.144 ns after it). Its SPEF files are those of the
+    # edit session.
+    set first_dir $stage_dir/first_route
+    report_result "eco: first route" $first_dir
+    write_result $first_dir
+    foreach corner {slow typical fast} {
+      file copy -force $stage_dir/${design}_first_$corner.spef $first_dir/${design}_$corner.spef
+    }
+    remove_fill
+    set_placement_padding -masters $tie_cell -left 1 -right 1
+
     set before_round {}
     foreach inst [$block getInsts] {
       dict set before_round [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -440,43 +511,29 @@ if {$session eq "repair"} {
   } else {
     puts "eco: the first route needs no repair"
   }
-  write_changes
-  set antenna_nets [check_antennas -report_file $stage_dir/antenna.rpt]
-  expect [expr {$antenna_nets == 0}] "$antenna_nets antenna nets"
+  write_result $stage_dir
 
-  # Fill again, as the final stage does. The fill takes no padding, so the padding of the tie cells comes off first.
-  set_placement_padding -masters $tie_cell -left 0 -right 0
-  set decap_cells {
-    sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
-    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
-  }
-  set fill_cells {sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-  filler_placement -prefix FILL_ [concat $decap_cells $fill_cells]
-  global_connect
-  check_placement
-
-  # Write the database, DEF and netlist before extraction, which drops the router's patches.
-  write_db $stage_dir/$design.odb
-  write_def $stage_dir/$design.def
-  write_verilog -remove_cells [concat $decap_cells $fill_cells $tap_cell] $stage_dir/$design.v
-  write_sdc -no_timestamp $stage_dir/$design.sdc
-  puts "eco: database, DEF, netlist and SDC written"
-
-  # extract each corner
+  # extract and time the result
   define_process_corner -ext_model_index 0 X
-  set rc_rules_nom [file join [file dirname $rc_rules_max] rules.openrcx.sky130A.nom.calibre]
-  foreach {corner rules} [list slow $rc_rules_max typical $rc_rules_nom fast $rc_rules_min] {
-    extract_parasitics -ext_model_file $rules
-    write_spef $stage_dir/${design}_$corner.spef
+  extract_and_read $stage_dir/$design
+  report_result "eco: routed" $stage_dir
+
+  # Keep the first route where the repair round, routed and extracted, has less setup slack at the slow corner
+  if {$repaired} {
+    set repaired_setup [worst_setup "the repair round"]
+    if {$repaired_setup < $routed_setup} {
+      set kept_files [list $design.odb $design.def $design.v $design.sdc eco_changes.txt worst_setup.rpt worst_hold.rpt \
+        ${design}_slow.spef ${design}_typical.spef ${design}_fast.spef]
+      foreach file $kept_files {
+        file copy -force $first_dir/$file $stage_dir/$file
+      }
+      set kept "the first route"
+    } else {
+      set kept "the repair round"
+    }
+    puts [format "eco: kept %s, worst setup slack at the slow corner %.3f ns after the first route, %.3f ns after repair" \
+      $kept $routed_setup $repaired_setup]
   }
-  foreach corner {slow fast} {
-    read_spef -corner $corner $stage_dir/${design}_$corner.spef
-  }
-  report_corners "eco: routed"
-  report_banks "eco: routed"
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-  report_checks -path_delay max -corner slow -fields {slew capacitance fanout} -digits 3 > $stage_dir/worst_setup.rpt
-  report_checks -path_delay min -corner fast -fields {slew capacitance fanout} -digits 3 > $stage_dir/worst_hold.rpt
   finish_stage eco
   exit
 }
@@ -484,14 +541,7 @@ if {$session eq "repair"} {
 report_corners "eco: base"
 
 # remove fill and decap
-set removed_fill 0
-foreach inst [$block getInsts] {
-  if {[string match FILL_* [$inst getName]]} {
-    odb::dbInst_destroy $inst
-    incr removed_fill
-  }
-}
-puts "eco: $removed_fill fill and decap cells removed"
+puts "eco: [remove_fill] fill and decap cells removed"
 
 # Record every cell's master and place, and every net's pins
 set before {}
@@ -979,7 +1029,7 @@ if {$legalize_cost > $eco_legalize_margin} {
 }
 
 # count and list the change
-write_changes
+write_changes $stage_dir/eco_changes.txt
 
 # Stop here when only the placed edit is wanted
 if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "placement"} {

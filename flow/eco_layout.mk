@@ -33,7 +33,8 @@ $(ECO_BUILD)/final/inputs.sha256: $(BUILD)/final/$(DESIGN).odb $(ECO_BUILD)/synt
 
 # The base database's SPEF files are written beside it by the final stage. The edit session edits, places, repairs and
 # routes the base database and writes the routed edit, and the repair session repairs that on its extracted parasitics
-# where the first route misses, routes what it changed, and fills and extracts it.
+# where the first route misses, routes what it changed, and fills and extracts it. Where the repaired edit comes out
+# with less setup slack than the first route, the stage keeps the first route, filled, as its result.
 eco_ENV = STAGE_DIR=$(@D) ECO_BASE_DIR=$(BUILD) ECO_BASE_NETLIST=$(BUILD)/synth/$(DESIGN).v ECO_NETLIST=$(ECO_BUILD)/synth/$(DESIGN).v
 
 $(ECO_BUILD)/final/$(DESIGN).odb: $(ECO_BUILD)/final/inputs.sha256
