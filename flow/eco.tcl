@@ -382,6 +382,118 @@ proc write_result {folder} {
   puts "eco: database, DEF, netlist and SDC written to $folder"
 }
 
+# Copy an extracted SPEF file, taking the D_NET of each listed net from the first of the SPEF files of
+# estimate_parasitics that holds it, and return how many nets each of those gave. Names are compared without their
+# escapes, because the extraction escapes the dots as well.
+proc merge_spef {extracted estimates nets merged} {
+  # take the listed nets from the estimates
+  set taken {}
+  set lines {}
+  set counts {}
+  foreach estimate $estimates {
+    set in [open $estimate]
+    set keep 0
+    set count 0
+    while {[gets $in line] >= 0} {
+      if {[string match {\*R_UNIT *} $line]} {
+        set unit [spef_resistance_unit $line]
+      } elseif {[string match {\*D_NET *} $line]} {
+        regexp {^\*D_NET (\S+)} $line -> name
+        set name [string map {\\ {}} $name]
+        set keep [expr {[dict exists $nets $name] && ![dict exists $taken $name]}]
+        if {$keep} {
+          dict set taken $name 1
+          incr count
+        }
+        set section ""
+      }
+      if {!$keep} continue
+      if {[string match {\*RES*} $line]} {
+        set section res
+      } elseif {[string match {\**} $line]} {
+        set section ""
+      }
+      lappend lines $unit $section $line
+    }
+    close $in
+    lappend counts $count
+  }
+  if {[dict size $taken] != [dict size $nets]} {
+    error "eco: [join $estimates { and }] hold [dict size $taken] of the [dict size $nets] nets to merge"
+  }
+
+  # copy the extraction without them
+  set in [open $extracted]
+  set out [open $merged w]
+  set names {}
+  set skip 0
+  set header 1
+  while {[gets $in line] >= 0} {
+    if {$header && [regexp {^\*(\d+) (\S+)$} $line -> index name]} {
+      dict set names *$index [string map {\\ {}} $name]
+    } elseif {[string match {\*R_UNIT *} $line]} {
+      set extracted_unit [spef_resistance_unit $line]
+    } elseif {[string match {\*D_NET *} $line]} {
+      set header 0
+      regexp {^\*D_NET (\S+)} $line -> name
+      if {[dict exists $names $name]} {
+        set name [dict get $names $name]
+      }
+      set skip [dict exists $nets [string map {\\ {}} $name]]
+    }
+    if {!$skip} {
+      puts $out $line
+    } elseif {$line eq "*END"} {
+      set skip 0
+    }
+  }
+  close $in
+
+  # append the estimated nets in the extraction's resistance unit
+  foreach {unit section line} $lines {
+    if {$section eq "res" && [regexp {^(\d+) (\S+) (\S+) (\S+)$} $line -> index from to value]} {
+      set line "$index $from $to [expr {$value * $unit / $extracted_unit}]"
+    }
+    puts $out $line
+    if {$line eq "*END"} {
+      puts $out ""
+    }
+  }
+  close $out
+  return $counts
+}
+
+# Return the resistance unit of a SPEF header line in ohms
+proc spef_resistance_unit {line} {
+  if {![regexp {^\*R_UNIT (\S+) (OHM|KOHM)$} $line -> value unit]} {
+    error "eco: unknown SPEF resistance unit in '$line'"
+  }
+  return [expr {$value * ($unit eq "KOHM" ? 1000.0 : 1.0)}]
+}
+
+# Time the nets changed since the last record on their global routes and every other net on the first route's
+# extraction. A changed net that the incremental global route left alone has no route of its own in the estimate,
+# so it takes the placement estimate. Reading a SPEF file replaces the parasitics of every net, so the estimates are
+# merged into a copy of the extracted files first.
+proc estimate_changed_nets {} {
+  set nets {}
+  foreach name [dict keys $::touched] {
+    if {[[ord::get_db_block] findNet $name] ne "NULL"} {
+      dict set nets [string map {\\ {}} $name] 1
+    }
+  }
+  estimate_parasitics -placement -spef_file $::stage_dir/estimate_placement.spef
+  estimate_parasitics -global_routing -spef_file $::stage_dir/estimate_routes.spef
+  foreach corner {slow fast} {
+    set counts [merge_spef $::stage_dir/${::design}_first_$corner.spef \
+      [list $::stage_dir/estimate_routes_$corner.spef $::stage_dir/estimate_placement_$corner.spef] $nets \
+      $::stage_dir/estimate_merged_$corner.spef]
+    read_spef -corner $corner $::stage_dir/estimate_merged_$corner.spef
+  }
+  est::set_parasitics_src placement
+  puts [format "eco: %d changed nets timed on their global routes and %d on their placement" {*}$counts]
+}
+
 # Report a result's timing and write its worst paths into its folder
 proc report_result {stage folder} {
   file mkdir $folder
@@ -500,36 +612,47 @@ if {$session eq "repair"} {
     report_limits "eco: repaired on the routes"
     report_banks "eco: repaired on the routes"
 
-    # legalize what this repair changed and route it
+    # Legalize what this repair changed, route it globally and time it on those routes. Legalization moved the resized
+    # cells of attempt 3 up to 46 um from where repair had estimated them, so the placement estimate showed +0.023 ns
+    # where the routed result came out at -0.144 ns. On the global routes it showed -0.164 ns. A second round of
+    # sizing on those figures moved cells further and lost another 0.1 ns, so the round is not repeated.
     legalize_new_cells $before_round
     check_placement
     global_connect
     puts "eco: [unroute_changed $before_round $pins_round] nets to route again after repair on the routes"
     global_route -end_incremental -congestion_report_file $stage_dir/congestion_second.rpt
+    estimate_changed_nets
+    report_corners "eco: repaired on global routes"
+    report_limits "eco: repaired on global routes"
+    report_banks "eco: repaired on global routes"
     global_connect
     route_changed second
   } else {
     puts "eco: the first route needs no repair"
   }
-  write_result $stage_dir
+  # Write a repaired edit into a folder of its own, so that the result that is not kept remains for a look
+  set result_dir [expr {$repaired ? "$stage_dir/repair_round" : $stage_dir}]
+  write_result $result_dir
 
   # extract and time the result
   define_process_corner -ext_model_index 0 X
-  extract_and_read $stage_dir/$design
-  report_result "eco: routed" $stage_dir
+  extract_and_read $result_dir/$design
+  report_result "eco: routed" $result_dir
 
   # Keep the first route where the repair round, routed and extracted, has less setup slack at the slow corner
   if {$repaired} {
     set repaired_setup [worst_setup "the repair round"]
     if {$repaired_setup < $routed_setup} {
-      set kept_files [list $design.odb $design.def $design.v $design.sdc eco_changes.txt worst_setup.rpt worst_hold.rpt \
-        ${design}_slow.spef ${design}_typical.spef ${design}_fast.spef]
-      foreach file $kept_files {
-        file copy -force $first_dir/$file $stage_dir/$file
-      }
+      set kept_dir $first_dir
       set kept "the first route"
     } else {
+      set kept_dir $result_dir
       set kept "the repair round"
+    }
+    set result_files [list $design.odb $design.def $design.v $design.sdc eco_changes.txt worst_setup.rpt worst_hold.rpt \
+      ${design}_slow.spef ${design}_typical.spef ${design}_fast.spef]
+    foreach file $result_files {
+      file copy -force $kept_dir/$file $stage_dir/$file
     }
     puts [format "eco: kept %s, worst setup slack at the slow corner %.3f ns after the first route, %.3f ns after repair" \
       $kept $routed_setup $repaired_setup]
