@@ -17,6 +17,11 @@ set base_dir $::env(ECO_BASE_DIR)
 set base_netlist $::env(ECO_BASE_NETLIST)
 set eco_netlist $::env(ECO_NETLIST)
 set diode_cell sky130_fd_sc_hd__diode_2
+set decap_cells {
+  sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
+}
+set fill_cells {sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 set antenna_gate_area 0.06
 set change_limit 300
 # Setup repair of the edit aims this far above zero at placement, because routing cost run r14 0.15 ns more than the
@@ -198,12 +203,12 @@ proc hold_base_nets {new_set loaded_drivers} {
 }
 
 # Count the change against the base, and list it for the frozen check of sign-off
-proc write_changes {} {
+proc write_changes {path} {
   set block [ord::get_db_block]
   set cells_added 0
   set cells_moved 0
   set cells_removed 0
-  set changes [open $::stage_dir/eco_changes.txt w]
+  set changes [open $path w]
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $::before $name]} {
@@ -325,15 +330,178 @@ proc route_changed {round} {
   }
 }
 
-# Extract both corners into SPEF files and time with them
+# Extract every corner into SPEF files and time with the slow and fast ones
 proc extract_and_read {prefix} {
-  foreach {corner rules} [list slow $::rc_rules_max fast $::rc_rules_min] {
+  set rc_rules_nom [file join [file dirname $::rc_rules_max] rules.openrcx.sky130A.nom.calibre]
+  foreach {corner rules} [list slow $::rc_rules_max typical $rc_rules_nom fast $::rc_rules_min] {
     extract_parasitics -ext_model_file $rules
     write_spef ${prefix}_$corner.spef
   }
   foreach corner {slow fast} {
     read_spef -corner $corner ${prefix}_$corner.spef
   }
+}
+
+# Return the worst setup slack of the slow corner in ns, and stop where the timer gives none
+proc worst_setup {result} {
+  set slack [sta::worst_slack_scene slow max]
+  if {!($slack > -1.0 && $slack < 1.0)} {
+    error "eco: no worst setup slack to read for $result at the slow corner (the timer gives $slack)"
+  }
+  return [expr {$slack * 1e9}]
+}
+
+# Remove fill and decap, and return their number
+proc remove_fill {} {
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match FILL_* [$inst getName]]} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  return $removed
+}
+
+# List the change, check the antennas, fill as the final stage does and write the routed edit into a folder.
+# The fill takes no padding, so the padding of the tie cells comes off first. The files are written before
+# extraction, which drops the router's patches.
+proc write_result {folder} {
+  file mkdir $folder
+  write_changes $folder/eco_changes.txt
+  set antenna_nets [check_antennas -report_file $::stage_dir/antenna.rpt]
+  expect [expr {$antenna_nets == 0}] "$antenna_nets antenna nets"
+  set_placement_padding -masters $::tie_cell -left 0 -right 0
+  filler_placement -prefix FILL_ [concat $::decap_cells $::fill_cells]
+  global_connect
+  check_placement
+  write_db $folder/$::design.odb
+  write_def $folder/$::design.def
+  write_verilog -remove_cells [concat $::decap_cells $::fill_cells $::tap_cell] $folder/$::design.v
+  write_sdc -no_timestamp $folder/$::design.sdc
+  puts "eco: database, DEF, netlist and SDC written to $folder"
+}
+
+# Copy an extracted SPEF file, taking the D_NET of each listed net from the first of the SPEF files of
+# estimate_parasitics that holds it, and return how many nets each of those gave. Names are compared without their
+# escapes, because the extraction escapes the dots as well.
+proc merge_spef {extracted estimates nets merged} {
+  # take the listed nets from the estimates
+  set taken {}
+  set lines {}
+  set counts {}
+  foreach estimate $estimates {
+    set in [open $estimate]
+    set keep 0
+    set count 0
+    while {[gets $in line] >= 0} {
+      if {[string match {\*R_UNIT *} $line]} {
+        set unit [spef_resistance_unit $line]
+      } elseif {[string match {\*D_NET *} $line]} {
+        regexp {^\*D_NET (\S+)} $line -> name
+        set name [string map {\\ {}} $name]
+        set keep [expr {[dict exists $nets $name] && ![dict exists $taken $name]}]
+        if {$keep} {
+          dict set taken $name 1
+          incr count
+        }
+        set section ""
+      }
+      if {!$keep} continue
+      if {[string match {\*RES*} $line]} {
+        set section res
+      } elseif {[string match {\**} $line]} {
+        set section ""
+      }
+      lappend lines $unit $section $line
+    }
+    close $in
+    lappend counts $count
+  }
+  if {[dict size $taken] != [dict size $nets]} {
+    error "eco: [join $estimates { and }] hold [dict size $taken] of the [dict size $nets] nets to merge"
+  }
+
+  # copy the extraction without them
+  set in [open $extracted]
+  set out [open $merged w]
+  set names {}
+  set skip 0
+  set header 1
+  while {[gets $in line] >= 0} {
+    if {$header && [regexp {^\*(\d+) (\S+)$} $line -> index name]} {
+      dict set names *$index [string map {\\ {}} $name]
+    } elseif {[string match {\*R_UNIT *} $line]} {
+      set extracted_unit [spef_resistance_unit $line]
+    } elseif {[string match {\*D_NET *} $line]} {
+      set header 0
+      regexp {^\*D_NET (\S+)} $line -> name
+      if {[dict exists $names $name]} {
+        set name [dict get $names $name]
+      }
+      set skip [dict exists $nets [string map {\\ {}} $name]]
+    }
+    if {!$skip} {
+      puts $out $line
+    } elseif {$line eq "*END"} {
+      set skip 0
+    }
+  }
+  close $in
+
+  # append the estimated nets in the extraction's resistance unit
+  foreach {unit section line} $lines {
+    if {$section eq "res" && [regexp {^(\d+) (\S+) (\S+) (\S+)$} $line -> index from to value]} {
+      set line "$index $from $to [expr {$value * $unit / $extracted_unit}]"
+    }
+    puts $out $line
+    if {$line eq "*END"} {
+      puts $out ""
+    }
+  }
+  close $out
+  return $counts
+}
+
+# Return the resistance unit of a SPEF header line in ohms
+proc spef_resistance_unit {line} {
+  if {![regexp {^\*R_UNIT (\S+) (OHM|KOHM)$} $line -> value unit]} {
+    error "eco: unknown SPEF resistance unit in '$line'"
+  }
+  return [expr {$value * ($unit eq "KOHM" ? 1000.0 : 1.0)}]
+}
+
+# Time the nets changed since the last record on their global routes and every other net on the first route's
+# extraction. A changed net that the incremental global route left alone has no route of its own in the estimate,
+# so it takes the placement estimate. Reading a SPEF file replaces the parasitics of every net, so the estimates are
+# merged into a copy of the extracted files first.
+proc estimate_changed_nets {} {
+  set nets {}
+  foreach name [dict keys $::touched] {
+    if {[[ord::get_db_block] findNet $name] ne "NULL"} {
+      dict set nets [string map {\\ {}} $name] 1
+    }
+  }
+  estimate_parasitics -placement -spef_file $::stage_dir/estimate_placement.spef
+  estimate_parasitics -global_routing -spef_file $::stage_dir/estimate_routes.spef
+  foreach corner {slow fast} {
+    set counts [merge_spef $::stage_dir/${::design}_first_$corner.spef \
+      [list $::stage_dir/estimate_routes_$corner.spef $::stage_dir/estimate_placement_$corner.spef] $nets \
+      $::stage_dir/estimate_merged_$corner.spef]
+    read_spef -corner $corner $::stage_dir/estimate_merged_$corner.spef
+  }
+  est::set_parasitics_src placement
+  puts [format "eco: %d changed nets timed on their global routes and %d on their placement" {*}$counts]
+}
+
+# Report a result's timing and write its worst paths into its folder
+proc report_result {stage folder} {
+  file mkdir $folder
+  report_corners $stage
+  report_banks $stage
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_checks -path_delay max -corner slow -fields {slew capacitance fanout} -digits 3 > $folder/worst_setup.rpt
+  report_checks -path_delay min -corner fast -fields {slew capacitance fanout} -digits 3 > $folder/worst_hold.rpt
 }
 
 # read the base database, or the routed edit, with its extracted parasitics
@@ -389,12 +557,27 @@ if {$session eq "repair"} {
 
   # Repair once more where the first route misses the route margin or leaves a pin over the slew or capacitance
   # limits: in run r19 routing took 0.5 ns from the rounding paths and left three pins 0.03 ns over the slew limit.
-  set routed_setup [expr {[sta::worst_slack_scene slow max] * 1e9}]
+  set routed_setup [worst_setup "the first route"]
   set routed_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   puts [format "eco: first route, worst setup slack %.3f ns against a margin of %.2f ns, %d slew and capacitance misses" \
     $routed_setup $eco_route_margin $routed_misses]
   set touched {}
+  set repaired 0
   if {$routed_setup < $eco_route_margin || $routed_misses > 0} {
+    set repaired 1
+
+    # Write the first route as a result of its own, because the repair round can come out worse once it is routed and
+    # extracted (attempt 3 of run r21: -0.129 ns before the round, -0.144 ns after it). Its SPEF files are those of the
+    # edit session.
+    set first_dir $stage_dir/first_route
+    report_result "eco: first route" $first_dir
+    write_result $first_dir
+    foreach corner {slow typical fast} {
+      file copy -force $stage_dir/${design}_first_$corner.spef $first_dir/${design}_$corner.spef
+    }
+    remove_fill
+    set_placement_padding -masters $tie_cell -left 1 -right 1
+
     set before_round {}
     foreach inst [$block getInsts] {
       dict set before_round [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -429,54 +612,51 @@ if {$session eq "repair"} {
     report_limits "eco: repaired on the routes"
     report_banks "eco: repaired on the routes"
 
-    # legalize what this repair changed and route it
+    # Legalize what this repair changed, route it globally and time it on those routes. Legalization moved the resized
+    # cells of attempt 3 up to 46 um from where repair had estimated them, so the placement estimate showed +0.023 ns
+    # where the routed result came out at -0.144 ns. On the global routes it showed -0.164 ns. A second round of
+    # sizing on those figures moved cells further and lost another 0.1 ns, so the round is not repeated.
     legalize_new_cells $before_round
     check_placement
     global_connect
     puts "eco: [unroute_changed $before_round $pins_round] nets to route again after repair on the routes"
     global_route -end_incremental -congestion_report_file $stage_dir/congestion_second.rpt
+    estimate_changed_nets
+    report_corners "eco: repaired on global routes"
+    report_limits "eco: repaired on global routes"
+    report_banks "eco: repaired on global routes"
     global_connect
     route_changed second
   } else {
     puts "eco: the first route needs no repair"
   }
-  write_changes
-  set antenna_nets [check_antennas -report_file $stage_dir/antenna.rpt]
-  expect [expr {$antenna_nets == 0}] "$antenna_nets antenna nets"
+  # Write a repaired edit into a folder of its own, so that the result that is not kept remains for a look
+  set result_dir [expr {$repaired ? "$stage_dir/repair_round" : $stage_dir}]
+  write_result $result_dir
 
-  # Fill again, as the final stage does. The fill takes no padding, so the padding of the tie cells comes off first.
-  set_placement_padding -masters $tie_cell -left 0 -right 0
-  set decap_cells {
-    sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
-    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
-  }
-  set fill_cells {sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-  filler_placement -prefix FILL_ [concat $decap_cells $fill_cells]
-  global_connect
-  check_placement
-
-  # Write the database, DEF and netlist before extraction, which drops the router's patches.
-  write_db $stage_dir/$design.odb
-  write_def $stage_dir/$design.def
-  write_verilog -remove_cells [concat $decap_cells $fill_cells $tap_cell] $stage_dir/$design.v
-  write_sdc -no_timestamp $stage_dir/$design.sdc
-  puts "eco: database, DEF, netlist and SDC written"
-
-  # extract each corner
+  # extract and time the result
   define_process_corner -ext_model_index 0 X
-  set rc_rules_nom [file join [file dirname $rc_rules_max] rules.openrcx.sky130A.nom.calibre]
-  foreach {corner rules} [list slow $rc_rules_max typical $rc_rules_nom fast $rc_rules_min] {
-    extract_parasitics -ext_model_file $rules
-    write_spef $stage_dir/${design}_$corner.spef
+  extract_and_read $result_dir/$design
+  report_result "eco: routed" $result_dir
+
+  # Keep the first route where the repair round, routed and extracted, has less setup slack at the slow corner
+  if {$repaired} {
+    set repaired_setup [worst_setup "the repair round"]
+    if {$repaired_setup < $routed_setup} {
+      set kept_dir $first_dir
+      set kept "the first route"
+    } else {
+      set kept_dir $result_dir
+      set kept "the repair round"
+    }
+    set result_files [list $design.odb $design.def $design.v $design.sdc eco_changes.txt worst_setup.rpt worst_hold.rpt \
+      ${design}_slow.spef ${design}_typical.spef ${design}_fast.spef]
+    foreach file $result_files {
+      file copy -force $kept_dir/$file $stage_dir/$file
+    }
+    puts [format "eco: kept %s, worst setup slack at the slow corner %.3f ns after the first route, %.3f ns after repair" \
+      $kept $routed_setup $repaired_setup]
   }
-  foreach corner {slow fast} {
-    read_spef -corner $corner $stage_dir/${design}_$corner.spef
-  }
-  report_corners "eco: routed"
-  report_banks "eco: routed"
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-  report_checks -path_delay max -corner slow -fields {slew capacitance fanout} -digits 3 > $stage_dir/worst_setup.rpt
-  report_checks -path_delay min -corner fast -fields {slew capacitance fanout} -digits 3 > $stage_dir/worst_hold.rpt
   finish_stage eco
   exit
 }
@@ -484,14 +664,7 @@ if {$session eq "repair"} {
 report_corners "eco: base"
 
 # remove fill and decap
-set removed_fill 0
-foreach inst [$block getInsts] {
-  if {[string match FILL_* [$inst getName]]} {
-    odb::dbInst_destroy $inst
-    incr removed_fill
-  }
-}
-puts "eco: $removed_fill fill and decap cells removed"
+puts "eco: [remove_fill] fill and decap cells removed"
 
 # Record every cell's master and place, and every net's pins
 set before {}
@@ -979,7 +1152,7 @@ if {$legalize_cost > $eco_legalize_margin} {
 }
 
 # count and list the change
-write_changes
+write_changes $stage_dir/eco_changes.txt
 
 # Stop here when only the placed edit is wanted
 if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "placement"} {
