@@ -1351,6 +1351,77 @@ scan shift never writes a table.
 Full scan uses eight chains, ``scan_in[7:0]`` on the west edge to ``scan_out[7:0]`` on the east edge. The
 scan ports stand in the RTL, with ``scan_out`` tied low until insertion.
 
+Clock tree
+~~~~~~~~~~
+
+The tree starts at ``clk`` on the west edge, at y = 1,087 µm, which is inside the street between the
+macro rows (y = 458 to 1,431 µm). It clocks 5,327 flops and 20 macro clock pins. 3,505 flops sit behind
+the 73 stage gates and 1,822 are ungated. The registers lie along the whole street, from x = 0 to
+2,800 µm and mostly from y = 800 to 1,400 µm, so the farthest register is about 2,900 µm of wire from the
+pin. Each macro has ``clk0`` on its street edge and ``clk1`` on its far edge, in the 50 µm strip along
+the core edge. The eight scan chains run west to east over the same registers.
+
+The tree has three parts. Only the middle one is built by the tool.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Placement and rule
+   * - Root
+     - one buf_16
+     - At the ``clk`` pin, held in place. It drives the 1.45 mm of met3 and met4 to the tree's centre.
+       Without it, the chip's driver drives that wire (0.35 pF, 0.69 ns at ss).
+   * - Tree
+     - clkbuf_16 and clkbuf_8, 175 buffers in six levels
+     - An H-tree built by ``clock_tree_synthesis`` from the centre of the leaves, without sink
+       clustering and without a non-default rule. Its branches split west and east first, then north
+       and south.
+   * - Leaves
+     - sdlclkp_4 clock gates, clkbuf_4 leaf buffers, clkbuf_2 macro buffers
+     - A gate or leaf buffer drives at most 12 registers within 50 µm and nothing else. Each macro clock
+       pin has a buffer beside it, in the far-edge strip for ``clk1``.
+
+Each stage gate is copied once for every group of 12 registers, so 617 gates stand in the tree. The
+ungated registers get 370 leaf buffers by the same grouping. Gated and ungated registers therefore sit
+exactly one cell below the tree, and the tree balances them at the same level. Release 1.2 instead
+hung the ungated registers straight from the tree and delayed them with 203 pad cells behind 202
+clkbuf_16 drivers to the arrival of the gated ones, which stood a gate and two buffers further down.
+The load of 12 registers within 50 µm is about 40 fF, which keeps clock-pin slew under 150 ps at the
+typical corner.
+
+After the tree is built, its buffers from the fourth level down and every leaf are sized, from the top,
+so that the registers below each one arrive nearest the mean arrival of all registers. The tool balances
+its branches by buffer count and wire only, and its last level drives from 3 to 19 leaves, so its
+branches end up to 0.4 ns apart at ss. The sizing keeps register clock-pin slew at ss under 0.22 ns and
+tree slew under 0.40 ns. A gate sized from sdlclkp_4 to sdlclkp_2 is only about 0.02 ns slower, so most
+of the correction comes from the tree buffers.
+
+Clock nets take no non-default rule. Double spacing would cut clock wire capacitance by 27% on met3
+(0.217 to 0.158 fF/µm) and 29% on met4 (0.175 to 0.124 fF/µm), from the extraction rules. The rule was
+not tried in this release, so the tree is built as in release 1.2.
+
+The expected insertion delay at ss comes from the Liberty tables at the loads that the placed tree
+shows. The chip's driver delivers the edge to the root in 0.05 ns, and the root takes 0.48 ns at 0.35 pF.
+The six tree levels take 0.31 to 0.44 ns each at 0.05 to 0.17 pF, 2.2 ns in all, and a leaf takes 0.30
+to 0.40 ns. The total is 3.5 ns with placement estimates. In run r21 extraction gave 0.35 ns less than
+the placement estimate at the clock-tree stage, so about 3.1 ns is expected on the final database, and
+0.3 ns less at ff scaled from run r21's ratio. A lower bound from the west pin is 2.5 ns: 1,000 leaves
+need five levels of fan-out four at no less than 0.33 ns each, plus the root and a leaf. The 3.0 ns aim
+is therefore within reach only with fewer or faster levels than the tool builds. Skew comes from the
+spread of the branches (0.4 ns before sizing) and the leaves' loads (0.22 to 0.50 ns). The sizing is
+expected to bring it to about 0.5 ns at ss at the clock-tree stage.
+
+Clock power falls because the 405 pad cells and drivers go, and the tree has 175 buffers where release
+1.2 had 294. The 544 added gate copies bring their own internal power, and the workload run settles the
+balance.
+
+The boundary banks' critical paths start at ``boundary.hue_select_column`` and end at the interpolator
+value registers, which stand up to 300 µm apart. Their clock paths share the tree down to the level
+where those registers part, and the 5% derates are charged on the rest. ``scripts/clock_report.tcl``
+reports that share and its cost for the 20 worst paths into each bank. No planned skew is applied.
+
 Size
 ----
 

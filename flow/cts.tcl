@@ -89,15 +89,19 @@ proc split_by_place {pins size span} {
   return [concat [split_by_place [lrange $sorted 0 [expr {$cut - 1}]] $size $span] [split_by_place [lrange $sorted $cut end] $size $span]]
 }
 
-# Split every clock gate into gates of at most gate_group_size registers within gate_group_span of each other. A gate
-# that clocks a whole pipeline stage otherwise sits a subtree of up to 1.9 ns below the ungated registers, which the
-# tree builder does not balance, and a gate whose registers lie on both sides of a macro breaks the clock slew limit.
-set gate_group_size 24
-set gate_group_span [expr {round(120 * $dbu)}]
+# Split every clock gate into gates of at most leaf_size registers within leaf_span of each other, each an sdlclkp_4
+# that drives its registers without a buffer between. A gated register then stands one cell below the tree, as an
+# ungated one does behind its leaf buffer, so both kinds are balanced at the same level and need no pad cells. The size
+# and span hold the gate's load to about 40 fF, which keeps clock-pin slew under the 150 ps that sign-off allows at the
+# typical corner. A group that spans too much is cut at its widest gap, so registers on two sides of a macro part.
+set leaf_size 12
+set leaf_span [expr {round(50 * $dbu)}]
+set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
 set split_gates 0
 set added_gates 0
 foreach inst [$block getInsts] {
   if {![string match *sdlclkp* [[$inst getMaster] getName]]} continue
+  $inst swapMaster $gate_master
   set gated_net [[$inst findITerm GCLK] getNet]
   set pins {}
   foreach iterm [$gated_net getITerms] {
@@ -105,7 +109,7 @@ foreach inst [$block getInsts] {
       lappend pins [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
     }
   }
-  set groups [split_by_place $pins $gate_group_size $gate_group_span]
+  set groups [split_by_place $pins $leaf_size $leaf_span]
   if {[llength $groups] == 1} continue
   set part 0
   foreach group $groups {
@@ -114,7 +118,7 @@ foreach inst [$block getInsts] {
     if {$part == 0} {
       set gate $inst
     } else {
-      set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_part$part"]
+      set gate [odb::dbInst_create $block $gate_master "[$inst getName]_part$part"]
       foreach pin {CLK GATE SCE} {
         [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
       }
@@ -133,166 +137,163 @@ foreach inst [$block getInsts] {
   incr split_gates
 }
 global_connect
-detailed_placement
 puts "cts: $split_gates clock gates split, $added_gates gates added"
 
-# Build one tree from clk. Clock gates and macro buffers are leaves beside the registers, because the builder's
-# separate tree for them came out with several nanoseconds of skew.
-set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets \
-  -apply_ndr none -no_insertion_delay
+# Give the ungated registers leaf buffers by the same rule
+set leaf_buffer sky130_fd_sc_hd__clkbuf_4
+set pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] in $scan_masters} {
+    lappend pins [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
+  }
+}
+set leaf_count 0
+foreach group [split_by_place $pins $leaf_size $leaf_span] {
+  set x [expr {[tcl::mathop::+ {*}[lmap pin $group {lindex $pin 1}]] / double([llength $group]) / $dbu}]
+  set y [expr {[tcl::mathop::+ {*}[lmap pin $group {lindex $pin 2}]] / double([llength $group]) / $dbu}]
+  set load_pins [lmap pin $group {string cat [string map {\\ {}} [[[lindex $pin 0] getInst] getName]] / CLK}]
+  insert_buffer -buffer_cell $leaf_buffer -load_pins $load_pins -location [list $x $y] \
+    -buffer_name clock_leaf_${leaf_count}_buffer -net_name clock_leaf_$leaf_count
+  incr leaf_count
+}
+global_connect
+detailed_placement
+puts "cts: [llength $pins] ungated registers on $leaf_count leaf buffers"
+
+# Put a root buffer at the clk pin, held in place, and build the tree from its output down to the leaves: the clock
+# gates, the leaf buffers and the macro clock buffers. The builder puts its own root at the centre of the leaves, and
+# the chip's driver would otherwise drive the 1.45 mm of wire to it (0.35 pF, 0.69 ns at the slow corner). The root
+# is a buf_16, faster than clkbuf_16 at this load, which the builder does not take for a tree of its own (CTS-0105).
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set root_x [expr {[[$block getCoreArea] xMin] / double($dbu) + 2.0}]
+set root_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -net clk -location [list $root_x $root_y] -buffer_name clock_root \
+  -net_name clock_root
+global_connect
+detailed_placement
+set root [[lindex [lmap iterm [[[$block findBTerm clk] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getInst]
+$root setPlacementStatus FIRM
+set root_net [[$root findITerm X] getNet]
+puts "cts: root buffer [$root getName] at the clk pin drives [$root_net getName]"
+
+# Leave sink clustering off. Its cluster buffers each drove about five leaves at 0.45 ns, a level of their own, and
+# the registers arrived 0.5 ns later than without them (trials of run r23).
+set clock_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+clock_tree_synthesis -clk_nets [$root_net getName] -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list $clock_buffers \
+  -repair_clock_nets -apply_ndr none
 detailed_placement
 
-# Arrival of a pin's rising clock at the slow corner, in ns
-proc clock_arrival {iterm} {
-  set name "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
-  return [get_property [get_pins $name] arrival_max_rise]
-}
+# time with the built tree
+set ::clock_tree_built 1
+read_sdc $flow_dir/../constraints/gmap_flow.sdc
 
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+# Size the tree's buffers from its fourth level down, and the leaf drivers, so that the registers below each of
+# them arrive nearest the mean arrival of all registers. The builder balances its branches by buffer count and wire,
+# and its last level drives from 3 to 19 leaves, so its branches end up to 0.4 ns apart at the slow corner.
+set trim_families {
+  sdlclkp {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
+  clkbuf {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__clkbuf_16}
 }
+set register_slew_limit 0.22
+set tree_slew_limit 0.40
 
-# Find the ungated leaves: the register clock pins and macro clock buffers on nets that reach clk through clock buffers
-# alone, grouped by net
-proc ungated_leaves {clock_net} {
-  set leaves {}
-  set nets [list $clock_net]
-  while {[llength $nets]} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {$master in $::scan_masters || [string match *_clk?_buffer* [$inst getName]]} {
-          dict lappend leaves [$net getName] $iterm
-        } elseif {($master in $::clock_buffers || $master eq $::pad_cell) && [[$inst findITerm X] getNet] ne "NULL"} {
-          lappend next [[$inst findITerm X] getNet]
-        }
-      }
-    }
-    set nets $next
-  }
-  return $leaves
-}
-
-# Delay the ungated registers and the macro clock buffers to the mean arrival of the gated registers, which sit a clock
-# gate and a buffer further down the tree. Each group of ungated leaves on one net gets a driver of its own, and pad
-# cells in front of that driver make up the rest.
-set pad_cell sky130_fd_sc_hd__clkdlybuf4s25_1
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set leaves [ungated_leaves $clock_net]
-set ungated_pins [concat {*}[dict values $leaves]]
-set gated {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $scan_masters} continue
-  set iterm [$inst findITerm CLK]
-  if {$iterm ni $ungated_pins} {
-    lappend gated [clock_arrival $iterm]
-  }
-}
-set target [mean $gated]
-set drivers {}
-dict for {net_name pins} $leaves {
-  set arrival [mean [lmap pin $pins {clock_arrival $pin}]]
-  if {$target - $arrival < 0.1} continue
-  set x [expr {[mean [lmap pin $pins {lindex [$pin getAvgXY] 1}]] / $dbu}]
-  set y [expr {[mean [lmap pin $pins {lindex [$pin getAvgXY] 2}]] / $dbu}]
-  set load_pins [lmap pin $pins {string cat [string map {\\ {}} [[$pin getInst] getName]] / [[$pin getMTerm] getName]}]
-  set name clock_pad_[llength $drivers]
-  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $load_pins -location [list $x $y] -buffer_name ${name}_driver -net_name $name
-  foreach iterm [[[lindex $pins 0] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend drivers [list [$iterm getInst] $pins $x $y]
-    }
-  }
-}
-
-# Put count pad cells in front of a group's driver
-proc add_pads {driver count} {
-  lassign $driver inst pins x y
-  for {set index 0} {$index < $count} {incr index} {
-    insert_buffer -buffer_cell $::pad_cell -load_pins [list "[string map {\\ {}} [$inst getName]]/A"] -location [list $x $y] \
-      -buffer_name clock_pad_cell -net_name clock_pad_net
-    incr ::pads
-  }
-}
-
-# How much each group is still ahead of the target
-proc group_lateness {drivers target} {
-  estimate_parasitics -placement
-  return [lmap driver $drivers {expr {$target - [mean [lmap pin [lindex $driver 1] {clock_arrival $pin}]]}}]
-}
-
-# Measure one pad cell on the groups that need at least one, then give every group the pads that it still needs.
-set pads 0
-set first [group_lateness $drivers $target]
-foreach driver $drivers lateness $first {
-  if {$lateness > 0.1} {
-    add_pads $driver 1
-  }
-}
-set second [group_lateness $drivers $target]
-set steps {}
-foreach before $first after $second {
-  if {$before > 0.1} {
-    lappend steps [expr {$before - $after}]
-  }
-}
-set pad_delay [mean $steps]
-foreach driver $drivers lateness $second {
-  add_pads $driver [expr {max(0, round($lateness / $pad_delay))}]
-}
-
-# Clock pins of the registers below a net, through buffers
-proc register_pins {net} {
+# Clock pins of the registers and macros below a clock cell's output
+proc sinks_below {inst} {
   set found {}
+  set net NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+  if {$net eq "NULL"} {
+    return {}
+  }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] in $::scan_masters} {
-      lappend found $iterm
-    } elseif {[$inst findITerm X] ne "NULL" && [[$inst findITerm X] getNet] ne "NULL"} {
-      lappend found {*}[register_pins [[$inst findITerm X] getNet]]
+    set load [$iterm getInst]
+    set master [$load getMaster]
+    if {[$master isBlock] || [[$iterm getMTerm] getName] eq "CLK" && [$load findITerm GCLK] eq "NULL"} {
+      lappend found [get_pins "[string map {\\ {}} [$load getName]]/[[$iterm getMTerm] getName]"]
+    } else {
+      lappend found {*}[sinks_below $load]
     }
   }
   return $found
 }
 
-# Pad the clock input of every gate whose registers still arrive early, so that the registers at the ports stay near
-# the mean arrival too.
-set gates {}
-foreach inst [$block getInsts] {
-  if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
-    set pins [register_pins [[$inst findITerm GCLK] getNet]]
-    if {[llength $pins]} {
-      lappend gates [list $inst $pins]
+proc output_pin {inst} {
+  set output [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]
+  return [get_pins "[string map {\\ {}} [$inst getName]]/$output"]
+}
+
+# Mean arrival of a cell's sinks, and whether the slews stay within the limits
+proc trim_state {inst sinks leaf} {
+  set total 0.0
+  set slew_ok 1
+  foreach pin $sinks {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    if {[get_property $pin slew_max] > $::register_slew_limit} {
+      set slew_ok 0
     }
   }
+  if {!$leaf && [get_property [output_pin $inst] slew_max] > $::tree_slew_limit} {
+    set slew_ok 0
+  }
+  return [list [expr {$total / [llength $sinks]}] $slew_ok]
 }
-set gate_pads 0
-estimate_parasitics -placement
-foreach gate $gates {
-  lassign $gate inst pins
-  set count [expr {round(($target - [mean [lmap pin $pins {clock_arrival $pin}]]) / $pad_delay)}]
-  for {set index 0} {$index < $count} {incr index} {
-    insert_buffer -buffer_cell $pad_cell -load_pins [list "[string map {\\ {}} [$inst getName]]/CLK"] \
-      -location [lmap value [$inst getLocation] {expr {$value / $dbu}}] -buffer_name clock_pad_cell -net_name clock_pad_net
-    incr gate_pads
+
+# Time the trim on a SPEF copy of the placement estimate. A cell swapped under estimated parasitics loses those of
+# its nets until the next estimate, so every master would be judged on pin loads alone.
+estimate_parasitics -placement -spef_file $stage_dir/estimate.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $stage_dir/estimate_$corner.spef
+}
+
+set tree_buffers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_(\d+)_} [$inst getName] -> level] && $level >= 3} {
+    lappend tree_buffers [list $level $inst]
   }
 }
-set final [group_lateness [concat $drivers [lmap gate $gates {list [lindex $gate 0] [lindex $gate 1] 0 0}]] $target]
-puts [format "cts: pad cell %.3f ns, %d more in front of clock gates, groups from %.3f ns early to %.3f ns late against %.3f ns" \
-  $pad_delay $gate_pads [tcl::mathfunc::max {*}$final] [expr {-[tcl::mathfunc::min {*}$final]}] $target]
+set trim_order [lmap item [lsort -integer -index 0 $tree_buffers] {list [lindex $item 1] clkbuf 0}]
+foreach inst [$block getInsts] {
+  if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+    lappend trim_order [list $inst sdlclkp 1]
+  } elseif {[string match clock_leaf_* [$inst getName]] || [string match *_clk?_buffer* [$inst getName]]} {
+    lappend trim_order [list $inst clkbuf 1]
+  }
+}
+set arrivals [lmap pin [get_pins [all_registers -edge_triggered -clock_pins]] {get_property $pin arrival_max_rise}]
+set trim_target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set resized 0
+foreach item $trim_order {
+  lassign $item inst family leaf
+  set sinks [sinks_below $inst]
+  if {![llength $sinks]} continue
+  set original [[$inst getMaster] getName]
+  set best $original
+  lassign [trim_state $inst $sinks $leaf] arrival slew_ok
+  set best_error [expr {$slew_ok ? abs($arrival - $trim_target) : 1e9}]
+  foreach name [dict get $trim_families $family] {
+    if {$name eq $original} continue
+    $inst swapMaster [[ord::get_db] findMaster $name]
+    lassign [trim_state $inst $sinks $leaf] arrival slew_ok
+    if {$slew_ok && abs($arrival - $trim_target) < $best_error - 0.005} {
+      set best $name
+      set best_error [expr {abs($arrival - $trim_target)}]
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster $best]
+  if {$best ne $original} {
+    incr resized
+  }
+}
+puts [format "cts: %d of %d tree buffers and leaves resized towards the mean register arrival of %.3f ns" $resized \
+  [llength $trim_order] $trim_target]
 global_connect
 detailed_placement
-puts "cts: [llength $drivers] ungated leaf groups delayed with [llength $drivers] drivers and $pads pad cells"
-
-# time with the built tree
-set ::clock_tree_built 1
-read_sdc $flow_dir/../constraints/gmap_flow.sdc
 estimate_parasitics -placement
 report_clock_skew -digits 3
 foreach corner {slow fast} {
