@@ -154,6 +154,47 @@ Bench runs are the testbench runs of the Baboon-GMAP verification document, name
        chroma of 600 or more. A first patch whose limit wrapped failed that run with a red output
        mismatch at cycle 4817.
      - bench run rounding
+   * - DR-19
+     - The clock tree's sizing is one top-down pass, and the tool's last level drives 2 to 19 leaves, so
+       register skew at ss stays at 0.65 ns on the routed base against the 0.40 ns aim.
+     - major
+     - Open. Balance the last level's fanout or repeat the sizing with a fresh mean until the spread
+       stops shrinking.
+     - scripts/clock_report.tcl on the final database (run r23), sign-off's clocks item
+   * - DR-20
+     - The worst register clock slew after the tree is 0.234 ns at ss, above the 0.22 ns that the
+       sizing holds, and the flow measures no typical corner.
+     - major
+     - Sign-off's clocks item passed on the routed base of run r23. A typical-corner slew check in the
+       clock-tree stage is open.
+     - sign-off clocks item (run r23)
+   * - DR-21
+     - Port registers are sized towards one mean at ss only, while sign-off holds them within 500 ps of
+       the mean at every corner.
+     - major
+     - Sign-off's clocks item passed on the routed base of run r23. Own leaves for the port registers
+       are not built.
+     - sign-off clocks item (run r23)
+   * - DR-22
+     - A gate copy's clock pin arrives about 0.8 ns before the registers that launch its enable, and 617
+       copies spread each enable net.
+     - major
+     - Sign-off's gating slack passed on the routed base of run r23. The cost is not budgeted in the
+       plan.
+     - sign-off slack item, gating (run r23)
+   * - DR-23
+     - The ECO's new flop takes the leaf of the nearest register on its clock without checking that the
+       leaf is ungated, and one more load raises that leaf's slew.
+     - major
+     - Open. The ECO revision of run r23 was not signed off.
+     - ECO sign-off rtl, equiv, clocks and frozen items
+   * - DR-24
+     - The tree builder adds 93 dummy loads that the plan's buffer count leaves out, and the 544 gate
+       copies switch every cycle.
+     - minor
+     - Workload power of the routed base fell from 146.8 to 136 mW (estimate). The clock network's
+       share is not split out.
+     - sign-off power item (run r23)
 
 Findings that were checked and held: the latency sum of 43 cycles, the core area, the half-cycle read
 budget (about 4.5 ns after the derated clock-to-output), the input and output port budgets (6.4 ns and

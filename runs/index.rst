@@ -233,3 +233,12 @@ A dash marks a figure that the stage does not give.
      - 0
      - 0
      - 2,520,089 / 2,522,263
+   * - r23 clock tree planned from the floorplan, base routed
+     - a784675
+     - base SIGNOFF PASS (record); ECO stage -0.311 ns, not signed off
+     - +0.169 / -0.311
+     - -
+     - +0.071
+     - 0
+     - 0
+     - -

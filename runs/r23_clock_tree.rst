@@ -96,5 +96,43 @@ Against the plan, the tree misses its skew aim at the clock-tree stage (0.53 ns 
 limit bank's derate cost rose from 0.121 to 0.190 ns, since its launch and capture registers now part at
 the second level of the H-tree. The reciprocal bank's cost fell from 0.081 to 0.060 ns.
 
-Not checked at the time of writing: the routed base of commit a784675 and its sign-off, the clock power
-of the workload run, the ECO revision on the new base, and a release run.
+The routed base of commit a784675 (build at 8 threads) gave SIGNOFF PASS in ``signoff run --record``
+(29 passed), which renewed the base rows of runs/signoff.csv. Its clock report on the final database
+against run r21:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r21
+     - r23
+   * - Mean register insertion, ss / ff (ns)
+     - 3.929 / 1.441
+     - 3.252 / 1.217
+   * - Largest register insertion, ss (ns)
+     - 4.251
+     - 3.594
+   * - Register skew, ss / ff (ns)
+     - 0.641 / 0.231
+     - 0.646 / 0.223
+   * - Derate cost, reciprocal / limit bank, mean of 20 paths (ns)
+     - 0.081 / 0.133
+     - 0.062 / 0.236
+   * - Setup / hold slack, sign-off (ns)
+     - +0.216 / +0.062
+     - +0.169 / +0.071
+   * - Power in the workload run, estimate (mW)
+     - 146.8
+     - 136
+   * - Flow slack after routing, with the 2.1 ns reserve (ns)
+     - -0.677
+     - -0.975
+
+Mean insertion fell by 0.68 ns but misses the 3.0 ns aim, skew is unchanged and misses 0.40 ns, and the
+limit bank's derate cost rose. The reserve held on the interpolator outputs fell from 1.42 to 1.13 ns,
+and the ECO stage on this base (keeping the better of its first route and repair round) came out at
+-0.311 ns, against -0.144 ns on run r21's base.
+
+Not checked: the clock network's share of the power (the power figure is the total), clock slew at the
+typical corner beyond sign-off's clocks item, the ECO revision's sign-off, the hand-off views and a
+release run.

@@ -1,19 +1,19 @@
 name,figure,value
 gmap,bench_latency_cycles,43
 gmap,bench_pixels_per_cycle,1
-gmap,cell_area_um2,612963
+gmap,cell_area_um2,590394
 gmap,core_area_um2,5.23051e+06
 gmap,die_area_um2,5.33316e+06
-gmap,excepted_endpoints,2396
+gmap,excepted_endpoints,2426
 gmap,exceptions,6
-gmap,hold_slack_ns,0.061666
+gmap,hold_slack_ns,0.071323
 gmap,max_delays_ns,51.111
 gmap,period_ns,11.111
-gmap,power_mw,146.827
-gmap,setup_slack_ns,0.21635
+gmap,power_mw,136.005
+gmap,setup_slack_ns,0.168824
 gmap,synth_cells,53670
-gmap,timed_endpoints,22960
-gmap,wire_length_um,2.44162e+06
+gmap,timed_endpoints,23651
+gmap,wire_length_um,2.42999e+06
 gmap_eco,bench_latency_cycles,43
 gmap_eco,bench_pixels_per_cycle,1
 gmap_eco,cell_area_um2,615137

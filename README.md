@@ -82,6 +82,17 @@ Release 1.2, open:
   (the specification's Accuracy section); DRC density and glitch power are not checked; 6 of 17,364
   rtl compare points rest on random cycles.
 
+Release 1.3, in progress (run r23, commit a784675): main now builds a clock tree planned from the
+floorplan (the specification's Clock tree section): a root buffer at the clk pin, the tool's H-tree
+without sink clustering, every register one gate copy or leaf buffer below the tree, and no pad cells.
+Its routed base gives SIGNOFF PASS (setup +0.169 ns, hold +0.071 ns, workload power 136 mW, an
+estimate; runs/signoff.csv holds these figures). Mean register insertion at ss fell from 3.93 to
+3.25 ns, but it misses the 3.0 ns aim, skew stays at 0.65 ns against 0.40, and the limit bank's derate
+cost rose (doc/design_review.rst, DR-19 to DR-24). The ECO stage now keeps the better of its first route
+and its repair round and times the repair round on global routes after legalization. On the new base it
+comes out at -0.311 ns, so release 1.1 still ships. No release run of release 1.3 has been made. CI
+passed in 18 min 22 s from a clean clone of 58303cf.
+
 Release run r22 (`make signoff THREADS=8` from a clean clone of 4eda3ca, empty HOME, no build folder,
 1 hour 43 minutes): the base revision gave SIGNOFF PASS in `signoff run` and in `--release`, with every own
 check passing; the ECO revision gave SIGNOFF FAIL (slack open, and record failed on run r19's
