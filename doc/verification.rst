@@ -397,7 +397,14 @@ final stage writes beside its database (gmap_slow.spef and gmap_fast.spef), and 
 placement for a database that has none. The report prints the least, mean and largest late arrival of
 the rising clock edge, and their spread, at the slow and the fast corner, for the flops (all of them,
 those behind a gmap_icg gate and the others), for the 20 macro clock pins, and for flops and macros
-together. The arrival at every sink goes to build/checks/clock/arrivals.txt.
+together. The flops of the boundary's hue select register, which the tree clocks early on purpose
+(specification, Clock tree), are reported as a group of their own, and the spread of the other flops is
+given beside the spread of all. The arrival at every sink goes to build/checks/clock/arrivals.txt.
+
+For the 20 worst setup paths into each boundary bank's value registers, the report traces the launch and
+capture clock pins back to the last cell that they share and charges the 5% derates on the rest, 0.05
+(L - S) + 0.05 (C - S) for launch and capture insertion L and C and shared insertion S. The paths go to
+build/checks/clock/bank_paths.txt, and the report fails when a bank pattern matches no register.
 
 For every macro clock pin it lists the leaf buffer and the number of cells back to ``clk``. The report
 fails when any cell other than a buffer or an inverter, such as a gmap_icg gate, lies on that path,

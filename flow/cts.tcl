@@ -292,6 +292,43 @@ foreach item $trim_order {
 }
 puts [format "cts: %d of %d tree buffers and leaves resized towards the mean register arrival of %.3f ns" $resized \
   [llength $trim_order] $trim_target]
+
+# Clock the hue select register of the boundary banks early, from a copy of its leaf gate on the net above the leaf's
+# tree buffer. Its paths into the banks' value registers carry the ECO reserve, and the paths into it come from the
+# hue select read register through one gate, with about 5 ns of setup slack at the clock-tree stage (run r24).
+set early_groups {}
+foreach inst [$block getInsts] {
+  if {[string match boundary.hue_select_column*_reg [string map {\\ {}} [$inst getName]]]} {
+    dict lappend early_groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+}
+if {![dict size $early_groups]} {
+  error "no hue select register in the database"
+}
+set early_count 0
+dict for {leaf_net_name registers} $early_groups {
+  set leaf [[[$block findNet $leaf_net_name] getFirstOutput] getInst]
+  set tree_buffer [[[[$leaf findITerm CLK] getNet] getFirstOutput] getInst]
+  set upper_net [[$tree_buffer findITerm A] getNet]
+  set gate [odb::dbInst_create $block [$leaf getMaster] "[$leaf getName]_early$early_count"]
+  foreach pin {GATE SCE} {
+    [$gate findITerm $pin] connect [[$leaf findITerm $pin] getNet]
+  }
+  [$gate findITerm CLK] connect $upper_net
+  set net [odb::dbNet_create $block "${leaf_net_name}_early$early_count"]
+  $net setSigType CLOCK
+  [$gate findITerm GCLK] connect $net
+  foreach register $registers {
+    [$register findITerm CLK] disconnect
+    [$register findITerm CLK] connect $net
+  }
+  set x [expr {round([tcl::mathop::+ {*}[lmap register $registers {lindex [$register getLocation] 0}]] / double([llength $registers]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap register $registers {lindex [$register getLocation] 1}]] / double([llength $registers]))}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  puts "cts: [llength $registers] hue select registers moved from [$leaf getName] to [$gate getName] on [$upper_net getName]"
+  incr early_count
+}
 global_connect
 detailed_placement
 estimate_parasitics -placement

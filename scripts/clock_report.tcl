@@ -146,13 +146,20 @@ proc clock_path {iterm} {
   return [list "" $cells]
 }
 
-# Split the flops by whether a clock gate drives them
+# Split the flops by whether a clock gate drives them, and set apart those that the tree clocks early on purpose
 set gated_pins {}
 set free_pins {}
+set early_pins {}
+set balanced_pins {}
 foreach pin $register_pins {
   lassign [clock_path [dict get $register_iterms $pin]] source cells
   if {$source ne "clk"} {
     fail "$pin does not trace back to the clk port"
+  }
+  if {[string match *_early* [[lindex $cells 0] getName]]} {
+    lappend early_pins $pin
+  } else {
+    lappend balanced_pins $pin
   }
   set gated 0
   foreach cell $cells {
@@ -188,6 +195,8 @@ proc summarize {corner label pins} {
 puts "clock_report: corner group                   pins  min ns mean ns  max ns skew ns  earliest .. latest"
 foreach corner {slow fast} {
   summarize $corner "registers" $register_pins
+  summarize $corner "registers, early aside" $balanced_pins
+  summarize $corner "early registers" $early_pins
   summarize $corner "gated registers" $gated_pins
   summarize $corner "ungated registers" $free_pins
   summarize $corner "macro clock pins" $macro_pins
