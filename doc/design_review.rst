@@ -158,9 +158,11 @@ Bench runs are the testbench runs of the Baboon-GMAP verification document, name
      - The clock tree's sizing is one top-down pass, and the tool's last level drives 2 to 19 leaves, so
        register skew at ss stays at 0.65 ns on the routed base against the 0.40 ns aim.
      - major
-     - Open. Balance the last level's fanout or repeat the sizing with a fresh mean until the spread
-       stops shrinking.
-     - scripts/clock_report.tcl on the final database (run r23), sign-off's clocks item
+     - Open. A second sizing pass with the mean that the first left was tried at the clock-tree stage
+       and moved the earliest register by 0.017 ns and the latest not at all, so it was not kept. The
+       latest registers sit behind clkbuf_16 tree buffers at the east and south ends of the longest
+       branches, and the earliest are clkbuf_4 leaves of one to four registers near the centre.
+     - scripts/clock_report.tcl on the final database (runs r23, r24), sign-off's clocks item
    * - DR-20
      - The worst register clock slew after the tree is 0.234 ns at ss, above the 0.22 ns that the
        sizing holds, and the flow measures no typical corner.
@@ -195,6 +197,16 @@ Bench runs are the testbench runs of the Baboon-GMAP verification document, name
      - Workload power of the routed base fell from 146.8 to 136 mW (estimate). The clock network's
        share is not split out.
      - sign-off power item (run r23)
+   * - DR-25
+     - The hue select register is clocked 0.46 ns before the mean at ss on purpose. Its hold paths from
+       the hue select read register shrink by the same time at ff, its gate copies see their enable
+       earlier, and its flops would widen every skew figure.
+     - major
+     - The paths into it keep about 5 ns of setup slack, the gate copies 8 ns of gating setup and 0.7 ns
+       of gating hold at the clock-tree stage, and hold is repaired as on any path. The clock report
+       lists the seven flops as a group of their own and gives the skew of the others beside the skew
+       of all.
+     - scripts/clock_report.tcl and sign-off's slack items on the final database (run r24)
 
 Findings that were checked and held: the latency sum of 43 cycles, the core area, the half-cycle read
 budget (about 4.5 ns after the derated clock-to-output), the input and output port budgets (6.4 ns and

@@ -1398,9 +1398,10 @@ branches end up to 0.4 ns apart at ss. The sizing keeps register clock-pin slew 
 tree slew under 0.40 ns. A gate sized from sdlclkp_4 to sdlclkp_2 is only about 0.02 ns slower, so most
 of the correction comes from the tree buffers.
 
-Clock nets take no non-default rule. Double spacing would cut clock wire capacitance by 27% on met3
-(0.217 to 0.158 fF/µm) and 29% on met4 (0.175 to 0.124 fF/µm), from the extraction rules. The rule was
-not tried in this release, so the tree is built as in release 1.2.
+Clock nets take no non-default rule. Double spacing cuts clock wire capacitance by 27% on met3 (0.217 to
+0.158 fF/µm) and 29% on met4 (0.175 to 0.124 fF/µm), from the extraction rules. It was tried on the 176
+tree nets above the leaves (run r24) and moved the mean register insertion at ss by 0.01 ns, because the
+tree's delay is mostly the buffers' own at ss, so it is not used.
 
 The expected insertion delay at ss comes from the Liberty tables at the loads that the placed tree
 shows. The chip's driver delivers the edge to the root in 0.05 ns, and the root takes 0.48 ns at 0.35 pF.
@@ -1420,7 +1421,48 @@ balance.
 The boundary banks' critical paths start at ``boundary.hue_select_column`` and end at the interpolator
 value registers, which stand up to 300 µm apart. Their clock paths share the tree down to the level
 where those registers part, and the 5% derates are charged on the rest. ``scripts/clock_report.tcl``
-reports that share and its cost for the 20 worst paths into each bank. No planned skew is applied.
+reports that share and its cost for the 20 worst paths into each bank.
+
+The hue select register is clocked early on purpose. Its seven flops are moved from their three leaf
+gates to copies of those gates that hang on the net one level above the leaves' tree buffers, so that
+they arrive about 0.46 ns before the mean at ss and 0.18 ns before it at ff (run r24, clock-tree stage).
+The paths into the register come from the hue select read register through one gate and keep about 5 ns
+of setup slack, and the copies' enable keeps 8 ns of gating setup slack. Hold on those paths at ff is
+repaired as on any other. Every path out of the register ends at a value register, so the time that it
+gains goes to the ECO reserve. Delaying the value registers instead was tried and not kept, because the
+compress stage that they launch into had only 0.06 ns of setup slack with the derates at the clock-tree
+stage. The early flops are reported as a group of their own, and the skew figures leave them out.
+
+The final database of run r24 gives these figures, from ``scripts/clock_report.tcl`` without derates,
+against release 1.2's tree (run r21).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Aim
+     - Release 1.2 (run r21)
+     - This tree (run r24)
+   * - Mean register insertion, ss / ff
+     - at most 3.0 ns at ss
+     - 3.93 / 1.44 ns
+     - 3.26 / 1.22 ns
+   * - Register skew, ss / ff, early flops aside
+     - at most 0.40 ns at ss
+     - 0.64 / 0.23 ns
+     - 0.62 / 0.21 ns
+   * - Derate cost on the 20 worst paths into the reciprocal / limit bank
+     - half of run r21's
+     - 0.081 / 0.133 ns
+     - 0.056 / 0.072 ns
+
+The mean misses its aim by 0.26 ns and the skew by 0.22 ns. The tool's tree has six buffer levels, and
+its first three split only in two (1, 2, 4, 8, 32 and 128 buffers), where the lower bound above counts
+five levels of fan-out four. One level fewer at about 0.35 ns would bring the mean to about 2.9 ns. The
+sizing can slow a one-register leaf by about 0.1 ns and cannot speed up the latest branches, whose
+buffers are clkbuf_16 already. Meeting either aim needs a tree with fewer levels than the tool builds,
+which this release does not have. The reciprocal bank's derate cost
+fell by 31% and the limit bank's by 46%, short of half.
 
 Size
 ----
