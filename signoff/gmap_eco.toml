@@ -171,13 +171,9 @@ reason = "Cells that the rounding ECO itself changes, as its change list gives t
 # make eco-signoff runs first); it is not edited by hand.
 except = [
   "settings.round_reg",
-  "_64169_", "_64614_", "_65926_", "_66236_", "_68173_", "_68253_", "_68305_", "_68307_", "_68316_", "_68330_",
-  "_68333_", "_68348_", "_68349_", "_68352_", "_68353_", "_68354_", "_68355_", "_68356_", "_68357_", "_68361_",
-  "_68362_", "_68363_", "_68364_", "_68365_", "_68366_", "_68368_", "_68780_", "_68804_", "_68834_", "_68850_",
-  "_68867_", "_68873_", "_68878_", "_68883_", "_68884_", "_68886_", "_68888_", "_68889_", "_68893_", "_68894_",
-  "_68895_", "_68896_", "_69074_", "_90259_", "_90799_", "place3693", "place3968", "place4566", "place4567",
-  "place4571", "place5045",
-  "place3126",
+  "_64242_", "_68206_", "_68259_", "_68276_", "_68330_", "_68356_", "_68357_", "_68361_", "_68363_", "_68368_",
+  "_68780_", "_68804_", "_68834_", "_68873_", "_68878_", "_68884_", "_68889_", "_68893_", "_69074_",
+  "place3125",
 ]
 
 # The ECO's own targets: at most 300 cells added or moved, and each kind of change recorded
