@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Before-and-after table of two base runs.
+"""Before-and-after table of base runs, or the figures of one.
 
 Usage: compare_runs.py [--rst] --run LABEL BUILD SIGNOFF_REPORT CLOCK_LOG [--run ...]
 
@@ -80,8 +80,6 @@ def main():
     parser.add_argument("--run", nargs=4, action="append", required=True, metavar=("LABEL", "BUILD", "REPORT", "CLOCK"))
     parser.add_argument("--rst", action="store_true")
     arguments = parser.parse_args()
-    if len(arguments.run) < 2:
-        fail("give at least two runs")
 
     columns = []
     for label, build, report, clock in arguments.run:
@@ -99,14 +97,14 @@ def main():
 
     def row(name, values, form, change=True):
         cells = [form.format(value) for value in values]
-        if change:
+        if change and len(values) > 1:
             difference = values[-1] - values[0]
             percent = f" ({100 * difference / values[0]:+.1f}%)" if values[0] else ""
             text = form.format(difference)
             if difference > 0 and not text.startswith("+"):
                 text = "+" + text
             cells.append(text + percent if difference else "none")
-        else:
+        elif len(values) > 1:
             cells.append("")
         rows.append([name] + cells)
 
@@ -137,9 +135,9 @@ def main():
         row(f"Register clock insertion, largest, {name}, ns (clock report)",
             [c["clock"][corner]["largest"] for c in columns], "{:.3f}")
     row("Sign-off verdict of the report", [0 for c in columns], "{}", change=False)
-    rows[-1][1:-1] = [str(c["verdict"]) for c in columns]
+    rows[-1][1:len(columns) + 1] = [str(c["verdict"]) for c in columns]
 
-    header = ["Figure"] + [c["label"] for c in columns] + ["Change"]
+    header = ["Figure"] + [c["label"] for c in columns] + (["Change"] if len(columns) > 1 else [])
     if arguments.rst:
         print(".. list-table::\n   :header-rows: 1\n")
         for cells in [header] + rows:
