@@ -242,3 +242,12 @@ A dash marks a figure that the stage does not give.
      - 0
      - 0
      - -
+   * - r24 hue select register clocked early, base and ECO routed and signed off at 8 threads
+     - 86334a9
+     - base and ECO ``signoff run``: every item passed but record (base) and the stale pending row (ECO); both renewed
+     - +0.159 / +0.158
+     - -
+     - +0.073 / +0.073
+     - 0
+     - 0
+     - -
