@@ -188,15 +188,18 @@ Bench runs are the testbench runs of the Baboon-GMAP verification document, name
      - The ECO's new flop takes the leaf of the nearest register on its clock without checking that the
        leaf is ungated, and one more load raises that leaf's slew.
      - major
-     - Open. The ECO revision of run r23 was not signed off.
-     - ECO sign-off rtl, equiv, clocks and frozen items
+     - The neighbours that the stage picks from are the registers that the patched netlist clocks from
+       the same net as the new flop, so a flop on ``clk`` lands on an ungated leaf and a gated one on a
+       copy of its own gate. In run r24 settings.round_reg went on the leaf buffer clock_leaf_913914,
+       and sign-off's clocks item passed with the one more load (136.97 ps at tt).
+     - ECO sign-off rtl, equiv, clocks and frozen items (runs r24, r25)
    * - DR-24
      - The tree builder adds 93 dummy loads that the plan's buffer count leaves out, and the 544 gate
        copies switch every cycle.
      - minor
-     - Workload power of the routed base fell from 146.8 to 136 mW (estimate). The clock network's
-       share is not split out.
-     - sign-off power item (run r23)
+     - Workload power of the routed base fell from 146.8 to 135.9 mW, and the clock network's share
+       from 28.26 to 17.51 mW (estimates, run r24).
+     - sign-off power item (runs r23, r24)
    * - DR-25
      - The hue select register is clocked 0.46 ns before the mean at ss on purpose. Its hold paths from
        the hue select read register shrink by the same time at ff, its gate copies see their enable

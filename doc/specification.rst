@@ -1455,8 +1455,13 @@ against release 1.2's tree (run r21).
      - half of run r21's
      - 0.081 / 0.133 ns
      - 0.056 / 0.072 ns
+   * - Clock network power in the workload run, estimate
+     - at least 15% below run r21's
+     - 28.26 mW
+     - 17.51 mW
 
-The mean misses its aim by 0.26 ns and the skew by 0.22 ns. The tool's tree has six buffer levels, and
+The clock network's power fell by 38%, which meets its aim. The mean misses its aim by 0.26 ns and
+the skew by 0.22 ns. The tool's tree has six buffer levels, and
 its first three split only in two (1, 2, 4, 8, 32 and 128 buffers), where the lower bound above counts
 five levels of fan-out four. One level fewer at about 0.35 ns would bring the mean to about 2.9 ns. The
 sizing can slow a one-register leaf by about 0.1 ns and cannot speed up the latest branches, whose
