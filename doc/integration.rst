@@ -7,53 +7,56 @@ edge and returns it 43 cycles later on the east edge. You place two copies in th
 path, and every figure below is for one copy. What the block does at its ports is given in the
 Baboon-GMAP interface, and how it is built in the Baboon-GMAP specification.
 
-Figures name the run that made them (runs/). Runs r08 to r10 are the sign-off of the base revision on
-one database, and run r17 is the ECO revision's database of record, after its fifth attempt. Release 1.1
-(run r18, commit 4344c37) rebuilds both from a clean checkout, and it is the release that ships: every
-figure below is release 1.1's unless the section Release 1.2 says otherwise.
+Figures name the run that made them (runs/). Release 1.3 (release run r25, commit d70421d)
+rebuilds both revisions from a clean checkout, and it is the release that ships. Its databases of
+record are that run's build/gmap/final/gmap.odb (base revision) and build/eco/final/gmap.odb (ECO
+revision), which run r24 built the same way at 8 threads. The sections Release 1.3 and Clock give its
+figures. Every other figure below is release 1.1's (runs r08 to r10, r17 and r18), where release 1.3
+has the same ports, outline, pins, supply grid, constraints and latency.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 rebuilds the base revision without the 10,078 synthesized cells that served no function
-(the Baboon-GMAP specification, section Size) and keeps room for the rounding ECO in it (section ECO
-plan). Its base revision is signed off; the clean release run r22 builds commit 4eda3ca, and its base
-database is the database of record. Its ECO revision missed setup in three attempts of release 1.2's
-second round (best -0.144 ns at ss_100C_1v60, run r21), so release 1.2 does not ship and release 1.1's
-views stay the ones to place. If you take release 1.2's base revision alone, this is what changes for
-integration:
+Release 1.3 drops the 10,078 synthesized cells that served no function (the Baboon-GMAP
+specification, section Size), keeps room and a timing reserve for the rounding ECO in the base (section
+ECO plan), and builds a new clock tree (section Clock tree). Release 1.2 (commit 4eda3ca) made the
+first two changes, but its ECO revision missed setup, so it never shipped. Against release 1.1 this is
+what changes for integration:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 1.1 base (run r08)
-     - Release 1.2 base (runs r21, r22)
+     - Release 1.1 (runs r08, r17)
+     - Release 1.3 (run r25)
    * - Outline, pins, pin order, strap ends
      - as in this guide
-     - equal: ``python3 scripts/compare_lef_pins.py`` of release 1.1's base LEF against release 1.2's
-       base and ECO LEF gives 124 pins, 329 shapes, no difference; ``diff`` of the gmap_pins.csv files
-       gives none
+     - equal: ``python3 scripts/compare_lef_pins.py`` of release 1.1's pins against release 1.3's base
+       and ECO LEF gives 124 pins, 329 shapes, no difference; ``diff`` of the gmap_pins.csv files gives
+       none
    * - Netlist, Liberty models, SPEF
      - 63,748 synthesized cells, 80,869 after routing
-     - new views: 53,670 synthesized cells, 67,570 after routing; the ports, port budgets and modes are
+     - new views: 53,670 synthesized cells, 66,512 after routing; the ports, port budgets and modes are
        the same
    * - ECO room
      - none
      - two blocks of whole rows in the street, at (1,335.8, 821.4) and (1,501.0, 818.7) µm, held by 313
        decap and fill cells; the ECO revision places its cells there
-   * - Insertion delay at ss and ff (mean over registers)
-     - 4.12 and 1.52 ns
-     - 3.93 and 1.44 ns
-   * - Skew over registers at ss and ff
+   * - ECO revision
+     - 259 cells added or moved, setup +0.060 ns at ss
+     - 138 cells added or moved, setup +0.158 ns at ss
+   * - Insertion delay at ss, tt and ff (mean over registers)
+     - 4.12, 2.31 and 1.52 ns
+     - 3.26, 1.84 and 1.22 ns
+   * - Skew over registers at ss and ff, the seven early flops aside
      - 0.71 and 0.26 ns
-     - 0.64 and 0.23 ns
+     - 0.62 and 0.21 ns
    * - Block power in the workload run, estimate
-     - 149.9 mW
-     - 146.8 mW
+     - 149.9 mW, clock network 28.81 mW
+     - 135.9 mW, clock network 17.51 mW
    * - Static IR drop of the block, VDD and VSS, estimate
      - 0.67% and 0.70%
-     - 0.66% and 0.69%
+     - 0.64% and 0.66%
    * - Scan chains
      - 666 flops in chains 0 to 4, 665 in 5 to 7
      - the same
@@ -79,8 +82,8 @@ The block ships in two revisions with the same ports, pin positions, outline, su
      - 665 flops
      - 666 flops (run r17)
    * - Sign-off
-     - signed off (runs r08 to r10)
-     - signed off (run r17, release run r18)
+     - signed off (release run r25; release 1.1: runs r08 to r10)
+     - signed off (release run r25; release 1.1: run r17, release run r18)
 
 With round at 0 the ECO revision gives exactly the results of the base revision. No port, status output
 or register read-back shows which revision a block is, and the interface document names no revision
@@ -121,12 +124,15 @@ targets read the final folder as it stands and build nothing, so run ``make gds`
 first. The SDC files are the mode's constraints read on the final database and written back by
 OpenROAD, so each port delay names the register clock pin that stands for the mean clock arrival. The
 Liberty models time the block at its pins with the drivers and loads of mode func but no driver on
-``clk``, so the port budgets themselves are only in the SDC files. In both revisions a clock tree arc of
-every model takes its latency from an SRAM clock pin, so every model is marked as an estimate.
+``clk``, so the port budgets themselves are only in the SDC files. The ``clk`` pin of each model carries
+a min_clock_tree_path and a max_clock_tree_path arc, the earliest and the latest arrival at a register
+from the pin (see Clock). In release 1.1 both arcs ended at an SRAM clock pin, so every model was marked
+as an estimate. In release 1.3 they end at registers, and a model is marked only where one of its port
+arcs passes through an SRAM.
 ``make views-check`` and ``make eco-views-check`` read every view back. OpenROAD reads the LEF, the three
 models, both netlists, the SPEF of each corner and the SDC of each mode, and KLayout reads the GDS. Both
-passed on the base database of runs r08 to r10 and on the ECO database of runs r17 and r18, with no
-unconstrained endpoint in either mode.
+passed on the databases of release run r25, as on those of releases 1.1 and 1.2, with no unconstrained
+endpoint in either mode.
 
 Outline and keep-outs
 ---------------------
@@ -228,35 +234,41 @@ Clock
 -----
 
 ``clk`` is the only clock. It runs at 90 MHz in operation and at 25 MHz in scan shift, never both at
-once. The pin is the northernmost on the west edge and drives one sky130_fd_sc_hd__clkbuf_16 at the
-root of the block's tree. The block's timing already holds 0.33 ns of setup uncertainty, 50 ps of
+once. The pin is the northernmost on the west edge and drives one sky130_fd_sc_hd__buf_16 at the pin,
+the root of the block's tree. The block's timing already holds 0.33 ns of setup uncertainty, 50 ps of
 hold uncertainty and 5% on-chip variation.
 
 To balance the chip's clock, deliver the edge to the ``clk`` pin earlier than to the neighbours'
-registers by the block's insertion delay, which is the mean arrival at its registers.
+registers by the block's insertion delay, which is the mean arrival at its registers. The seven flops of
+the boundary's hue select register are clocked about 0.5 ns early on purpose (the Baboon-GMAP
+specification, section Clock tree). They have no path to or from a port, so they do not concern the
+chip, but they set the min_clock_tree_path arc of the Liberty models.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Insertion delay
-     - Skew over registers
-     - Skew with macro clock pins
+     - Insertion delay (mean)
+     - Skew over registers, early flops aside
+     - Liberty arcs on ``clk``, min and max (rise)
    * - ss_100C_1v60
-     - 4.12 ns (run r08)
-     - 0.71 ns (run r08)
-     - 0.85 ns (run r08)
+     - 3.26 ns
+     - 0.62 ns
+     - 2.65 and 3.51 ns
    * - tt_025C_1v80
-     - 2.31 ns (run r10)
+     - 1.84 ns
      - not reported
-     - not reported
+     - 1.49 and 1.98 ns
    * - ff_n40C_1v95
-     - 1.52 ns (run r08)
-     - 0.26 ns (run r08)
-     - 0.32 ns (run r10)
+     - 1.22 ns
+     - 0.21 ns
+     - 0.99 and 1.31 ns
 
-The slow and fast figures come from scripts/clock_report.tcl, and the typical insertion delay from
-sign-off's own clock figure. Runs r08 and r10 measured the same database.
+The insertion delays at ss and ff and the skew come from scripts/clock_report.tcl without derates, and
+the typical insertion delay from sign-off's clock figure, all on the base database of run r25. The
+Liberty arcs run from the ``clk`` pin without the chip's driver, which the clock report counts, so they
+read about 0.08 ns less at ss. Sign-off holds the registers on port paths within 0.28 ns of the mean at
+ss, 0.15 ns at tt and 0.09 ns at ff.
 
 Reset
 -----

@@ -272,8 +272,10 @@ The ECO revision is judged against its own sources, the copy of the frozen tree 
 patches with eco/round.patch. Three proofs stand behind it, and their files stay in the build folder.
 Release 1.1 built the edit on the base of run r08 (run r17); release 1.2 built it on the base
 without the unread cells (run r19) and again on the base with the ECO room (run r21, attempt 3, which
-the release run r22 repeats). The ECO revision of release 1.2 misses setup, so its proofs show the
-function, not a signed-off revision.
+the release run r22 repeats). Release 1.3 builds it on the base with the new clock tree (run r24, which
+the release run r25 repeats), where all three proofs give exactly the figures of the column of run r21
+below, and where the revision is signed off. The ECO revision of release 1.2 missed setup, so its proofs
+showed the function, not a signed-off revision.
 
 .. list-table::
    :header-rows: 1
@@ -281,7 +283,7 @@ function, not a signed-off revision.
    * - Proof
      - What it compares
      - Release 1.1, run r17
-     - Release 1.2, run r21
+     - Releases 1.2 and 1.3, runs r21, r24 and r25
      - Files
    * - ECO stage, before editing
      - base and patched netlists register by register, then each new function against the patched netlist

@@ -251,3 +251,12 @@ A dash marks a figure that the stage does not give.
      - 0
      - 0
      - -
+   * - r25 make signoff of both revisions from a clean checkout, release 1.3
+     - d70421d
+     - base and ECO SIGNOFF PASS in ``signoff run`` and ``--release``; databases equal to run r24's
+     - +0.159 / +0.158
+     - -
+     - +0.073 / +0.073
+     - 0
+     - 0
+     - -
