@@ -158,6 +158,10 @@ There is no back-pressure, and the block accepts a word on every cycle.
      - 0
      - blanking code
 
+A word that is not active, and a cycle with ``in_valid`` at 0, carry the blanking code that is set when
+they reach the output register, so a word sampled at edge n carries a code written at edge n + 41 or
+earlier.
+
 The block is *ready* when output is enabled (CONTROL bit 0) and the tables are committed (see Table
 loads). ``out_status_ready`` shows the same condition.
 
@@ -193,7 +197,7 @@ packet flag set. Cycles with ``in_valid`` at 0 may fall between the words of a p
      - reserved
      - ignored
 
-A header is bad, and its packet dropped, when the kind is not 1, 2 or 3, the count is 0, a table packet
+A header is bad, and its packet dropped, when the kind is not 1, 2 or 3, the count is 0 or above 16, a table packet
 names a target above 4 or runs past the end of its table (256 words, 512 for BND), a settings packet
 runs past register 31, or a commit packet has a count other than 5.
 
@@ -258,7 +262,7 @@ Settings
 
 Each setting is a single register, loaded from the buffer when its packet is applied. Registers that a
 packet does not name keep their values. A setting therefore never changes while an active word is in
-flight, and every word of a frame sees the same settings.
+flight, and every active word of a frame sees the same settings.
 
 .. list-table::
    :header-rows: 1
@@ -335,16 +339,18 @@ The block counts, for each table, the payload words of table packets applied in 
 commit. A packet that is dropped or cut short adds nothing, although the words that it had already
 written stay written. A commit packet has five payload words. Word j holds in bits 10:0 the number of
 words that the commit must find applied to table j (0 LIN, 1 PQE, 2 PQD, 3 OUT, 4 BND) since the last
-commit, which is the payload of every table packet that you sent to it since then. The
-commit succeeds when all five numbers equal the block's counts and, for a table that no successful
+commit, which is the payload of every table packet that you sent to it since then. Bits 31:11 of the
+commit words, the target of settings and commit headers and the address of commit headers are ignored.
+The commit succeeds when all five numbers equal the block's counts and, for a table that no successful
 commit has covered since reset, the count is at least the table's size (256 words, 512 for BND). The
 block counts words and does not track addresses, so you must send such a table in full. The counts hold
 at 2047.
 
 Every commit clears the counts, whether it succeeds or is refused. A successful commit makes the block
-ready, subject to output_enable. A refused commit is counted as a drop with code 7 and leaves the block
-out of the ready state. After a refused commit, or after any table packet was dropped, you send the
-whole load again and commit it.
+ready, subject to output_enable. A refused commit is counted as a drop with code 7 and does not change
+the ready state. After a refused commit, or after any table packet was dropped or cut short, you must
+send the whole load again before you commit, because a commit whose numbers match the counts (all 0
+after a refusal) succeeds whatever the tables hold.
 
 A table that is being loaded is therefore never used for active words, and a dropped or cut-short table
 packet keeps the block out of the ready state until the load is sent again and committed.
@@ -420,10 +426,13 @@ counted from 0, then takes these steps.
    * - c + 4 + j
      - a table word is written into the macros of its pair
    * - c + 5 + j
-     - the packet unit learns whether the write was cancelled, and counts a written word for the commit rule
+     - the packet unit learns whether the write was cancelled
    * - c + N + 4
-     - the packet is counted as applied, or the commit as refused
+     - the packet is counted as applied and its payload is added to the counts of the commit rule, or the
+       commit as refused
 
+The ready state changes at the edge at which a commit succeeds or the first table word after a commit
+is issued, and at the edge at which output_enable is written.
 The status outputs show a change one edge after the packet unit records it. A drop found in the
 incoming words is recorded at the edge after the word that shows it is sampled. When active words are
 still in flight at c + 2, issue starts at edge a + 43 instead, where a is the edge at which the last
@@ -474,7 +483,7 @@ word of the frame that cut the packet short sees it. A LIN write that reaches th
 edge as the read of an active word is cancelled, which can happen to the words issued at n - 1 and n.
 The word is then neither written nor counted for the commit rule, and the packet is counted as cut
 short. A cancel can cut short a packet whose words were all issued, when active video starts less than
-two cycles after its last LIN write is issued. A packet is counted as cut short once, at the first edge
-at which the active word or a cancel is seen, so the next commit must give the count of words that were
-really written. Because its first word took the block out of
+two cycles after its last LIN write is issued. A packet is counted as cut short once: at n + 1 when an
+active word sampled at n stops its issue, and otherwise at c + 5 + j when the packet unit learns that
+word j was cancelled, and it adds nothing to the counts of the commit rule. Because its first word took the block out of
 the ready state, a table packet that is cut short leaves the block not ready until a commit succeeds.
