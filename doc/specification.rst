@@ -966,7 +966,8 @@ repairs again on the extracted routes, legalizes, and routes what it changed. Th
 extracted parasitics and estimates a changed net from its placement, because repair_timing would make
 the global routes the parasitics source on a routed database, and those copies of the stored guides
 stopped the resizer with RSZ-0074 in run r19. The frozen except list of the sign-off configuration is
-written from the stage's change list by scripts/eco_frozen.py.
+committed, and ``make eco-frozen`` holds each build's change list to it (Verification document, section
+Own checks).
 
 On the base with the room legalization cost the edit 0.05 ns, against 0.37 to 0.46 ns in run r19, but
 the base holds 0.28 ns less. Once legalization costs that little, sizing again after it only moves cells

@@ -316,9 +316,10 @@ Own checks
 ----------
 
 Sign-off does not trace scan chains, does not simulate in four states, counts only one level of
-registers in its clock figures, does not judge the outline and does not count free sites. Five short
-scripts cover these, and a sixth reports how far the SRAM read data travels. Each check prints its progress, ends with ``CHECK
-PASS`` or ``CHECK FAIL`` and exits with 1 on a failure. A missing tool, file or report section, a line
+registers in its clock figures, does not judge the outline, does not count free sites and judges the
+frozen except list as it is given. Six short scripts cover these, and a seventh reports how far the
+SRAM read data travels. Each check prints its progress, ends with ``CHECK PASS`` or ``CHECK FAIL`` (or
+its own PASS or FAIL line) and exits with 1 on a failure. A missing tool, file or report section, a line
 that cannot be read, a crash or a time-out fails the script. Work files are written to build/checks/.
 
 .. list-table::
@@ -346,15 +347,22 @@ that cannot be read, a crash or a time-out fails the script. Work files are writ
      - free sites for the rounding ECO round the 28 nets that it reconnects, on the final base database
        (ends with ``eco_room: PASS`` or ``eco_room: FAIL``)
      - ``ROOM_DB=DATABASE openroad -no_init -exit scripts/eco_room.tcl``
+   * - scripts/eco_frozen.py, with scripts/clock_cells.tcl
+     - the ECO stage's change list against the committed frozen except list of the ECO revision's sign-off
+       configuration: fails on a change to a macro, to a cell of the clock network of the base or the ECO
+       database (clock_cells.tcl walks from the clk port to the register and macro clock pins and lists
+       every cell on the way), on a removed register, on an added register other than
+       settings.round_reg, and where the list that the change list calls for differs
+       from the committed one (ends with ``eco_frozen: PASS`` or ``eco_frozen: FAIL``). It writes the
+       configuration only when asked.
+     - ``make eco-frozen``, which ``make eco-signoff`` runs first; ``make eco-frozen-write`` writes the list
 
-Four more scripts serve the hand-off and the run records, and fail in the same way on a missing file or
+Three more scripts serve the hand-off and the run records, and fail in the same way on a missing file or
 an unread line: scripts/size_table.py counts cells per unit and per origin and, with ``--before``, holds
 two synthesized netlists to the same mapping master for master once the cells that drive only unread
 kept wires are set aside; scripts/compare_runs.py writes the before-and-after table of two base runs from
-their sign-off reports, route logs and clock reports; scripts/compare_lef_pins.py holds the pins and size
-of a new abstract view to a released one; and scripts/eco_frozen.py writes the frozen except list of the
-ECO revision's sign-off configuration from the ECO stage's change list (``make eco-frozen``, which
-``make eco-signoff`` runs first).
+their sign-off reports, route logs and clock reports; and scripts/compare_lef_pins.py holds the pins and
+size of a new abstract view to a released one.
 
 Four-state simulation
 ~~~~~~~~~~~~~~~~~~~~~
@@ -478,6 +486,17 @@ Each script was run once on an input with a known fault and failed as shown.
    * - eco_frozen.py
      - a change list whose line reads ``moved x``
      - the line reported as unparsed, ``eco_frozen: FAIL``, the configuration left as it was
+   * - eco_frozen.py
+     - the ECO stage's change list with a second added register, the moved clock root buffer, a moved
+       SRAM macro, a removed clock leaf buffer, a resized clock gate and a removed register (run r26)
+     - six changes reported as not allowed, ``eco_frozen: FAIL``, with and without ``--write``, the
+       configuration left as it was
+   * - eco_frozen.py
+     - the ECO stage's change list without one of its moved gates (run r26)
+     - the committed name that the change list does not call for, ``eco_frozen: FAIL``
+   * - clock_cells.tcl
+     - a missing database
+     - ``clock_cells: FAIL``
    * - compare_runs.py
      - a route log given in place of a clock report
      - no passing register figures found, ``compare_runs: FAIL``

@@ -58,15 +58,34 @@ eco-checks: $(ECO_BUILD)/final/$(DESIGN).gds
 	STAGE_DIR=$(ECO_BUILD)/checks/capture CAPTURE_DB=$(ECO_BUILD)/final/$(DESIGN).odb \
 	  $(OPENROAD) -no_init -exit scripts/capture_report.tcl
 
-# The frozen except list of signoff/gmap_eco.toml is generated from the ECO stage's change list, so that it names
-# base cells by what the stage changed, never by hand.
-.PHONY: eco-frozen
-eco-frozen: $(ECO_BUILD)/final/$(DESIGN).odb
-	python3 scripts/eco_frozen.py $(ECO_BUILD)/final/eco_changes.txt signoff/gmap_eco.toml
+# The frozen except list of signoff/gmap_eco.toml is committed, and sign-off reads it as committed. eco-frozen
+# lists the clock network cells of the base and the ECO database and checks the ECO stage's change list against them
+# and against the committed list: it fails on a change to a macro, a clock network cell or a register other than the
+# one new register, and on a committed list other than the one that the change list calls for, and writes nothing.
+# eco-frozen-write runs the same checks and then writes the list that the change list calls for into the
+# configuration, to be read against the table's reason and committed by hand; no other target runs it.
+ECO_FROZEN = $(ECO_BUILD)/frozen
+define eco_frozen
+	@mkdir -p $(ECO_FROZEN)
+	@for side in base:$(BUILD) eco:$(ECO_BUILD); do \
+	  CLOCK_CELLS_DB=$${side#*:}/final/$(DESIGN).odb CLOCK_CELLS_OUT=$(ECO_FROZEN)/$${side%%:*}_clock_cells.txt \
+	    $(OPENROAD) -no_init -exit scripts/clock_cells.tcl > $(ECO_FROZEN)/$${side%%:*}_clock_cells.log 2>&1; \
+	  status=$$?; grep "^clock_cells:" $(ECO_FROZEN)/$${side%%:*}_clock_cells.log; test $$status -eq 0 || exit 1; \
+	done
+	python3 scripts/eco_frozen.py $(1) $(ECO_BUILD)/final/eco_changes.txt $(ECO_FROZEN)/base_clock_cells.txt \
+	  $(ECO_FROZEN)/eco_clock_cells.txt signoff/gmap_eco.toml
+endef
 
-# sign-off of the ECO revision, with its own checks run whatever sign-off finds
-eco-signoff: $(ECO_BUILD)/final/$(DESIGN).gds eco-frozen
-	@status=0; $(SIGNOFF) run -j $(THREADS) signoff/gmap_eco.toml 2>&1 | tee $(ECO_BUILD)/signoff.log || status=$$?; \
+.PHONY: eco-frozen eco-frozen-write
+eco-frozen: $(ECO_BUILD)/final/$(DESIGN).odb
+	$(call eco_frozen)
+eco-frozen-write: $(ECO_BUILD)/final/$(DESIGN).odb
+	$(call eco_frozen,--write)
+
+# sign-off of the ECO revision, with its own checks run whatever sign-off finds. It fails when the frozen except list
+# fails its check, and sign-off then judges the committed list all the same.
+eco-signoff: $(ECO_BUILD)/final/$(DESIGN).gds
+	@status=0; $(MAKE) eco-frozen || status=1; $(SIGNOFF) run -j $(THREADS) signoff/gmap_eco.toml 2>&1 | tee $(ECO_BUILD)/signoff.log || status=$$?; \
 	  $(MAKE) eco-checks || status=1; exit $$status
 
 # the same, then the release run, with the result in a status file for make signoff

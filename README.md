@@ -121,7 +121,7 @@ The test command, which CI runs through `.ci/run`, is:
 | `make signoff` | both revisions to GDS, then side by side for each revision `signoff run`, its own checks and `signoff run --release`, outside CI; fails when either revision fails any of them |
 | `make eco-src`, `eco-bench` | the rounding ECO's patched copy of the sources in build/eco/src, and its bench sign-off |
 | `make eco-synth`, `eco`, `eco-gds` | synthesis of the patched copy, the ECO stage on the base database into build/eco/final, and its GDS |
-| `make eco-frozen` | writes the frozen except list of signoff/gmap_eco.toml from the ECO stage's change list (`eco-signoff` runs it first) |
+| `make eco-frozen` | holds the ECO stage's change list to the committed frozen except list of signoff/gmap_eco.toml, and fails on a changed macro, clock network cell or register other than the new one (`eco-signoff` runs it first); `make eco-frozen-write` writes the list, to be read and committed |
 | `make eco-checks`, `eco-signoff` | the own checks on the ECO revision, and `signoff run signoff/gmap_eco.toml` followed by them |
 | `make eco-image` | the picture of the ECO's area with its added and resized cells marked |
 | `make eco-route-retry` | the ECO stage's router retry on a small routed block, five cases in a few seconds |
