@@ -7,10 +7,12 @@ edge and returns it 43 cycles later on the east edge. You place two copies in th
 path, and every figure below is for one copy. What the block does at its ports is given in the
 Baboon-GMAP interface, and how it is built in the Baboon-GMAP specification.
 
-Figures name the run that made them (runs/). Release 1.3 (release run r25, commit d70421d)
-rebuilds both revisions from a clean checkout, and it is the release that ships. Its databases of
-record are that run's build/gmap/final/gmap.odb (base revision) and build/eco/final/gmap.odb (ECO
-revision), which run r24 built the same way at 8 threads. The sections Release 1.3 and Clock give its
+Figures name the run that made them (runs/). Release 1.3.1 (release run r26, commit 058b135) is the
+release that ships. It rebuilds both revisions from a clean checkout with the flow inputs of release
+1.3 (release run r25, commit d70421d) and gives the same slack, power and clock figures; it changes only
+the ECO revision's frozen check. Its databases of record are that run's build/gmap/final/gmap.odb (base
+revision) and build/eco/final/gmap.odb (ECO revision); run r24 built release 1.3's the same way at 8
+threads. The sections Release 1.3 and Clock give its
 figures. Every other figure below is release 1.1's (runs r08 to r10, r17 and r18), where release 1.3
 has the same ports, outline, pins, supply grid, constraints and latency.
 
@@ -82,8 +84,9 @@ The block ships in two revisions with the same ports, pin positions, outline, su
      - 665 flops
      - 666 flops (run r17)
    * - Sign-off
-     - signed off (release run r25; release 1.1: runs r08 to r10)
-     - signed off (release run r25; release 1.1: run r17, release run r18)
+     - signed off (release runs r25 and r26; release 1.1: runs r08 to r10)
+     - signed off (release runs r25 and r26, the second with the frozen check against the committed
+       except list; release 1.1: run r17, release run r18)
 
 With round at 0 the ECO revision gives exactly the results of the base revision. No port, status output
 or register read-back shows which revision a block is, and the interface document names no revision

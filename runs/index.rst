@@ -260,3 +260,14 @@ A dash marks a figure that the stage does not give.
      - 0
      - 0
      - -
+   * - r26 ECO frozen check against the committed except list; make signoff of both revisions from a
+       clean checkout, release 1.3.1
+     - 058b135
+     - ``make eco-frozen`` PASS (no macro, clock network cell or other register changed); base and ECO
+       SIGNOFF PASS in ``signoff run`` and ``--release``; figures equal to run r25's
+     - +0.159 / +0.158
+     - -
+     - +0.073 / +0.073
+     - 0
+     - 0
+     - -
