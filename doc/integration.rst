@@ -359,7 +359,8 @@ testbench sends.
 CONTROL is written as one word, so you must repeat output_enable (bit 0) and compress_enable (bit 1)
 whenever you change round (bit 2). The base revision ignores bit 2, so the same packets serve both
 revisions. A CONTROL packet sent right after the last active word of a frame, with the least gap kept,
-changes the rounding from the next frame on, and every frame is either rounded or truncated whole.
+changes the rounding from the next frame on, and every active word of a frame is either rounded or
+truncated.
 
 Estimates
 ---------

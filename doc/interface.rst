@@ -318,9 +318,9 @@ Matrix coefficients are signed with 12 fraction bits (0x1000 is 1.0). Gain entri
 15 fraction bits (0x8000 is 1.0). Bits and registers not listed are ignored when written. Registers 3
 and 9 to 15 do not exist, and a packet may name them.
 
-round is applied like the other fields of register 0, once no active word is in flight, so every word
-of a frame is either rounded or truncated. A CONTROL packet that you send right after the last active
-word of a frame changes the rounding from the next frame on, provided that it keeps the least gap
+round is applied like the other fields of register 0, once no active word is in flight, so every active
+word of a frame is either rounded or truncated. A CONTROL packet that you send right after the last
+active word of a frame changes the rounding from the next frame on, provided that it keeps the least gap
 given in Packet timing. Because register 0 is written as one word, you must repeat output_enable and
 compress_enable when you change round. The arithmetic of both settings is given in the Baboon-GMAP
 specification, section Boundary lookup.
@@ -396,7 +396,8 @@ Where requests meet
    * - packet ending close to active video
      - the packet takes effect in full if the gap in Packet timing is kept, and can be cut short otherwise
    * - settings change between frames
-     - applied once no active word is in flight, so the next frame uses the new settings throughout
+     - applied once no active word is in flight, so every active word of the next frame uses the new
+       settings
    * - reset in mid-traffic or in a table load
      - words in flight are lost, status and settings are cleared, tables are undefined until reloaded
    * - first cycle after reset ends
@@ -479,11 +480,12 @@ Writes cut short
 
 An active word sampled at edge n stops the packet at edge n + 1. Words issued up to edge n are still
 written, and the rest are lost. A settings register that was written keeps its new value, and every
-word of the frame that cut the packet short sees it. A LIN write that reaches the macros at the same
-edge as the read of an active word is cancelled, which can happen to the words issued at n - 1 and n.
-The word is then neither written nor counted for the commit rule, and the packet is counted as cut
+active word of the frame that cut the packet short sees it. A LIN write that reaches the macros at the
+same edge as the read of an active word is cancelled, which can happen to the words issued at n - 1
+and n. The word is then neither written nor counted for the commit rule, and the packet is counted as cut
 short. A cancel can cut short a packet whose words were all issued, when active video starts less than
 two cycles after its last LIN write is issued. A packet is counted as cut short once: at n + 1 when an
 active word sampled at n stops its issue, and otherwise at c + 5 + j when the packet unit learns that
-word j was cancelled, and it adds nothing to the counts of the commit rule. Because its first word took the block out of
-the ready state, a table packet that is cut short leaves the block not ready until a commit succeeds.
+word j was cancelled, and it adds nothing to the counts of the commit rule. Because its first word took
+the block out of the ready state, a table packet that is cut short leaves the block not ready until a
+commit succeeds.

@@ -91,7 +91,8 @@ synchronizer may not see ``rst_n`` fall at power-up.
    * - outputs known
      - ``out_valid``, ``out_data`` and the status outputs hold no X or Z
    * - blanking code
-     - every word that is not active leaves with the same blanking code, which is 0 after reset
+     - every word that is not active leaves with the same blanking code as the others sampled since a
+       packet last could change it, which is 0 after reset
    * - blanking code while not ready
      - an active word leaves with the blanking code when ``out_status_ready`` has been 0 for its whole
        flight

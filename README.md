@@ -45,16 +45,9 @@ estimates.
 
 Release 1.3.1 ships: commit 058b135, release run r26. To build it, check out that commit in a clean
 clone and run `make signoff THREADS=8` (2 hours 12 minutes in run r26). It holds the layout of release
-1.3 (commit d70421d, release run r25), whose `make signoff` rewrote the ECO revision's frozen except list
-from the build's own change list before sign-off read it, so its frozen PASS did not show that the
-macros, the clock tree and the registers stayed frozen. Release 1.1 is commit 4344c37 and
-release 1.0 is commit a0b1941; build them the same way. Release 1.2 (commit 4eda3ca) never shipped,
-since its ECO revision missed setup.
-
-What release 1.3.1 changes against release 1.3: `make eco-frozen` (run by `make eco-signoff`) lists
-the clock network cells of both databases (scripts/clock_cells.tcl) and fails on an ECO change to a
-macro, a clock network cell or a register other than settings.round_reg, and on a change list that
-calls for another except list than the committed one, which it no longer rewrites.
+1.3 (commit d70421d, release run r25). Release 1.1 is commit 4344c37 and release 1.0 is commit a0b1941;
+build them the same way. Release 1.2 (commit 4eda3ca) never shipped, since its ECO revision missed
+setup.
 
 What release 1.3 changes against release 1.1:
 
@@ -73,9 +66,13 @@ What release 1.3 changes against release 1.1:
 
 Closed in release 1.3.1:
 
-- The ECO revision's frozen item judges the committed except list, and `make eco-frozen` holds the
-  build to it: in run r26 no macro, clock network cell (1,363 in each database) or register other than
-  the new one changed, and the list is the one that the change list calls for.
+- The ECO revision's frozen item judges the committed except list, and `make eco-frozen` (run by
+  `make eco-signoff`) holds the build to it: it lists the clock network cells of both databases
+  (scripts/clock_cells.tcl) and fails on an ECO change to a macro, a clock network cell or a register
+  other than settings.round_reg, and on a change list that calls for another except list than the
+  committed one, which no build writes. In run r26 no macro, clock network cell (1,363 in each
+  database) or register other than the new one changed, and the list is the one that the change list
+  calls for.
 
 Closed in release 1.3:
 
